@@ -1,0 +1,138 @@
+.. ---------------------------------------------------------------
+.. design_review.rst: review findings and their coverage
+.. ---------------------------------------------------------------
+
+==========================
+CGJD design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the customer's
+requirements alone. Each finding below comes with its failing case, and
+the plan was changed as stated. The last column names the test or run
+that covers the finding, and says where that is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Sparse masks overload the single-port memories. With codes
+       {0,2,4,6} no vector word holds two active codes, so vec_q, vec_p
+       and vec_x need a read and a write every cycle. With one code and
+       four lanes, chprod0 needs four accesses a cycle. With {0,4,8,12}
+       all 16 cache reloads fall on resp0.
+     - Vectors, banks and cache entries are addressed by rank. A symbol
+       step lasts at least 2 ceil(n/2) cycles, and LANES + 2 in forward
+       blocks that add into chips. With 8 or fewer codes the next block's
+       taps are prefetched.
+     - Testbench run ``masks`` ({0,2,4,6}, {0,4,8,12}, {5}, fifteen
+       codes) against the model, cycle counts in *Runs*. Run ``quarter``.
+   * - DR-2
+     - serious
+     - The lane strip is overfilled: 180 um of height over 3,380 um holds
+       71% of the cells, 81% utilization before the tree and repair.
+     - Row M's height is set from the two strips' areas. The floorplan
+       check reports each strip's utilization.
+     - Floorplan check in CI (strip utilization). Placement and
+       congestion figures in *Runs*.
+   * - DR-3
+     - serious
+     - The lane estimate is low. The kit has no full-adder cell, so a
+       17 x 17 multiplier is 900 to 1,000 cells and a lane 4,300 to
+       5,300. The block comes to 37,000 to 41,000 cells.
+     - Three-multiplier complex form, word lengths from the model, size
+       corrected to the measured count at the first synthesis.
+     - First synthesis, cell counts per unit in *Runs*.
+   * - DR-4
+     - serious
+     - Row N has no room for its pin openings with rxbuf0-3, resp0 and
+       resp1 (41 um left for 86 pins).
+     - resp1 moves to row M. Row N openings of at least 60 um. The
+       floorplan check adds up each row.
+     - Floorplan check in CI (row lengths, openings, pin sides).
+   * - DR-5
+     - serious
+     - Shifting 0101 through a reset synchronizer pulses the internal
+       reset and clears the chains.
+     - test_mode selects the reset port in place of every reset
+       synchronizer's output. Sign-off holds it by case analysis.
+     - Scan shift simulation through every chain on the routed netlist
+       (open until the chains are stitched).
+   * - DR-6
+     - serious
+     - Field boundaries are lost after a reset of one domain or a bad
+       TLAST, so every later field is shifted without an error.
+     - The FIFO carries TLAST, packing is on the core side, and after
+       either reset or a bad TLAST the chip stream is dropped up to the
+       next TLAST with status_error for the bad TLAST.
+     - Testbench runs on each reset alone at beats 0, 1, 200 and 366,
+       and ``errors`` (early and late TLAST).
+   * - DR-7
+     - serious
+     - A malformed response packet overwrites the banks that it was to
+       replace, and reuse cannot be told from a late packet.
+     - A responses-valid flag, cleared by each response header and set
+       by a correct TLAST. A new-responses bit in the configuration.
+     - Testbench run ``errors`` (truncated packet then a good one, a
+       field that reuses its responses).
+   * - DR-8
+     - serious
+     - The next field can overwrite vec_p while the egress still reads
+       it under a long m_sym_tready stall.
+     - A field starts only after the previous field's last symbol is
+       accepted.
+     - Testbench run ``stalls`` (long stall across a field boundary).
+   * - DR-9
+     - minor
+     - SRAM input hold of up to 1.05 ns (slow) and 0.41 ns (fast) on about
+       860 pins would cost over a thousand delay cells.
+     - SRAM clock pins tapped about 0.9 ns early. Falling-edge input
+       registers are the fallback.
+     - Sign-off hold at slow and fast corners with the count of hold
+       buffers (open until the clock tree is built).
+   * - DR-10
+     - minor
+     - Row S order x, r, p, q put vec_q up to 1,300 um from the
+       inner-product unit.
+     - Row S ordered vec_x, vec_p, vec_q, vec_r.
+     - Placed timing of the vec_p and vec_q paths in *Runs*.
+   * - DR-11
+     - minor
+     - Chips 352 to 366 are visited only at taps 16 to 30, so a
+       first-visit rule by block adds them onto the previous pass's u.
+     - The first visit is decided from the chip index and tap.
+     - Bit-exact comparison with the model in every testbench run, which
+       checks u and q through the output symbols.
+   * - DR-12
+     - minor
+     - The first iteration would use the previous field's alpha_prev and
+       beta.
+     - Both are cleared at field start.
+     - Testbench run ``corners`` (caps 1 and 15, two fields back to back).
+   * - DR-13
+     - minor
+     - A cap of 0 or an empty mask passes, rho = 0 gives 1/0, and delta
+       rho needs twice alpha's exponent range.
+     - Cap 0 and an empty mask are rejected with status_error, a field
+       whose rho or delta reaches zero ends early, and the step-size unit
+       has a 10-bit exponent.
+     - Testbench runs ``errors`` and ``corners`` (all-zero field,
+       residual reaching zero, largest sigma^2).
+   * - DR-14
+     - minor
+     - A reset asserted asynchronously into the far domain clears its
+       flops between their clock edges.
+     - The far side takes the other domain's reset through a synchronizer
+       of both edges. Only s_chip_tready is cleared at once.
+     - Testbench reset runs at the minimum lengths in each cycle of a
+       crossing transfer. Crossings check of the sign-off (open until the
+       first routed sign-off run).
