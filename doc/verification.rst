@@ -1,0 +1,362 @@
+.. ---------------------------------------------------------------
+.. verification.rst: reference model, test cases and unit checks
+.. ---------------------------------------------------------------
+
+==========================================
+CGJD verification
+==========================================
+
+1 Model and cases
+=================
+
+1.1 Reference model
+-------------------
+
+The bit-accurate model in ``model/`` follows *Arithmetic* line by line in
+integer arithmetic, with LANES as a parameter (4 to 6). It gives the
+symbols that the testbench expects, and on request the exponents, shifts,
+magnitude trackers and scalars of every pass, and the vector memories word
+by word (``model/trace.py CASE --field N --vectors``).
+
+``make model`` decodes the streams of every case as the ingress accepts
+them (*Interface*, sections 3 to 5), runs the model on each field, and
+checks the case's symbols, iteration counts and error count against it. It
+then compares the model's solution x + alpha p, before output rounding,
+with a double-precision conjugate gradient run for the same number of
+iterations on the same integer responses, chips and sigma^2. The error
+power over the reference power must be at most -40 dB for every field.
+``make cases`` regenerates the case folders from the generator's fixed
+seed, and a second run gives identical files.
+
+1.2 Fields
+----------
+
+Every generated field carries random QPSK symbols (components of +-1) on
+the active codes. The combined response of a code is its Walsh code of
+length 16, times a scrambling sequence of the cell, convolved with a
+channel of 16 complex taps per antenna whose power falls by e^(-t/3), and
+with a gain of up to +-3 dB for each code. Noise is 12 dB below the
+received signal power at each antenna. Responses are scaled to a largest
+component of 30,000 and chips to 1,900 before rounding. sigma^2 is the MMSE
+value in the units of *Arithmetic* (section 8), and the output scale puts a
+symbol component near 2^13.
+
+1.3 Cases
+---------
+
+The cases are generated files, written by ``model/make_cases.py`` for
+LANES = 4. A change of LANES changes the rounding of the tap blocks and
+needs ``make cases LANES=n``. Each case folder is one testbench run in the
+format of the testbench's case files. The cases are listed in the
+following table.
+
+.. table:: Test cases
+
+   =========  ======  =======  ==============================================================
+   Case       Fields  Errors   Content
+   =========  ======  =======  ==============================================================
+   workload   6       0        16 codes, cap 8, new responses for each field
+   quarter    6       0        codes 0, 5, 10 and 15, cap 8, new responses for each field
+   masks      4       0        codes {0,2,4,6}, {0,4,8,12} and {5} at cap 8, fifteen codes
+                               (all but 10) at cap 2
+   corners    6       0        in order: cap 15 and then cap 1 on codes 3 and 12, back to back;
+                               sigma^2 = 0 on codes 0 to 3; the largest sigma^2; all-zero
+                               chips; a field whose residual becomes exactly zero
+   errors     4       7        truncated response packet then the good one; reused responses;
+                               null packet; cap 0; empty mask; unknown type; configuration of
+                               length 3; early chip TLAST; late chip TLAST
+   repeat     4       0        four identical fields (codes 0, 1, 8, 9, cap 4), each with its
+                               configuration and responses
+   =========  ======  =======  ==============================================================
+
+The corner fields have these properties:
+
+- The cap-1 field follows a cap-15 field, so alpha_prev and beta that were
+  not cleared at field start would change its symbols (alpha p).
+- The largest sigma^2 (mantissa 0xFFFFFF, exponent 127) makes q equal
+  sigma^2 p in the fixed-point format. The residual becomes exactly zero
+  after one iteration, and every symbol is 0. It exercises the largest
+  exponents, up to 250 in magnitude inside the step-size unit.
+- The all-zero field ends after its initial pass with rho = 0, runs 0
+  iterations and gives symbols of 0.
+- The exact field has one code (code 7) with a single real tap of 16384 at
+  tap 0 of antenna 0 and at tap 5 of antenna 1, noiseless chips of +-1024
+  and sigma^2 = 0. A^H A is then 2^29 times the identity, the arithmetic is
+  exact, and the residual pass of iteration 1 gives rho = 0.
+
+In the errors case, the rejected configurations and the unknown packet
+carry no chips. The chip field with the early TLAST ends at beat 200, and
+the one with the late TLAST at beat 380. In ``fields.hex`` a dropped chip
+field has a line of its own with every bit clear. The second and fourth
+fields reuse the responses of the field before them under the same mask.
+
+1.4 Accuracy
+------------
+
+The figures below come from ``make cases`` followed by ``make model`` at
+LANES = 4. They give the error power of the model's solution over the
+power of the double-precision solution, for each field.
+
+.. table:: Model against double-precision CG (dB)
+
+   =========  =======  =======  =======  =======  =======  =======
+   Case       Field 0  Field 1  Field 2  Field 3  Field 4  Field 5
+   =========  =======  =======  =======  =======  =======  =======
+   workload   -42.2    -45.7    -46.9    -44.3    -43.9    -43.6
+   quarter    -56.8    -55.1    -61.0    -58.5    -58.2    -57.8
+   masks      -57.6    -55.9    -68.0    -52.6
+   corners    -63.8    -70.9    -62.2    -66.1    exact    exact
+   errors     -58.0    -59.2    -59.3    -58.7
+   repeat     -59.7    -59.7    -59.7    -59.7
+   =========  =======  =======  =======  =======  =======  =======
+
+Every field meets the -40 dB limit. The margin is smallest at 16 codes,
+where the matrix is worst conditioned.
+
+2 Step-size unit check
+======================
+
+The step-size unit is checked alone against the model by
+``make step_size_unit``, which writes the vectors and runs the unit
+testbench under Verilator with a behavioural clock gate. The vectors are
+every rho and delta request of the fields of all cases, 300 random request
+sequences, and corners: a mantissa product of exactly 2^46 (exact
+reciprocal), the largest and smallest sums, products on both sides of 2^47,
+delta of zero, -1 and -2^40, and rho of zero. The testbench checks each
+answer's latency (7 or 22 cycles), value and zero flag, and that alpha and
+beta are cleared by a field start.
+
+The run passed 2,949 requests, and the same testbench passed them in the
+project's four-state simulator with no unknown output. Run with
+``+corrupt=5``, which inverts one expected mantissa bit, it reported the
+mismatch and exited with status 1.
+
+3 Testbench
+===========
+
+3.1 Structure
+-------------
+
+The testbench ``cgjd_tb`` holds the detector once, as ``dut``, and drives
+its three streams from a case folder. It checks every output at the ports
+and reaches nothing inside the design. The SRAM macros run on the PDK's
+functional Verilog models and the clock gate on its model in
+``tb/models``. The module ``axis_rules`` checks the source rules of one
+stream and is placed once for each stream.
+
+A run is selected by plusargs, listed in the following table. The
+testbench reads its case files and writes none.
+
+.. table:: Plusargs
+
+   ==============  ===============  ==================================================
+   Plusarg         Default          Meaning
+   ==============  ===============  ==================================================
+   +test=NAME      workload         run of section 3.5
+   +seed=N         1                seed of the stream gaps and the random resets
+   +period_ns=P    7.518            clk_core period in ns
+   +case=NAME      set by the run   case folder under tests/cases
+   ==============  ===============  ==================================================
+
+``make bench`` builds the testbench with Verilator and runs every run,
+printing each run's result and wall time. ``make bench-one TEST=NAME``
+runs one, and ``ARGS`` adds plusargs. ``make sim`` and ``make sim-one``
+give the same runs in the four-state simulator (see ``tools/``), where the
+checks for unknown values of section 3.4 take effect.
+
+3.2 Clocks and resets
+---------------------
+
+The clocks and reset pulses are given in the following table. The two
+clocks start at unrelated phases, so that clk_chip edges drift across the
+clk_core period during a run.
+
+.. table:: Clocks and reset pulses
+
+   ==========  ======================================  ==========================
+   Signal      Setting                                 Value at 7.518 ns
+   ==========  ======================================  ==========================
+   clk_core    period from +period_ns                  7.518 ns
+   clk_chip    24.414 ns, first rising edge 17.510 ns  24.414 ns
+   rst_core_n  4 clk_chip periods                      97.656 ns
+   rst_chip_n  4 clk_core periods                      30.072 ns
+   ==========  ======================================  ==========================
+
+Both resets fall at 1 ns, so that every asynchronous reset sees an edge
+before the first clock edge, and checks start 1 ns later. rst_chip_n is
+released eight clk_chip periods later and rst_core_n 3.3 clk_core periods
+after that. A reset
+during a run lasts exactly its minimum length, and when both are asserted
+together each is released after its own length.
+
+After any reset, including the first, the chip source drops the beat it
+offered and sends one beat with s_chip_tlast high, and the response source
+sends one null packet. After a core reset the response source drops its
+packet at once. After a chip reset alone it sends the null packet at the
+next packet boundary. Both sources offer these transfers from within the
+reset, so that each is offered in the first cycle after the reset ends.
+
+3.3 Sources and sink
+--------------------
+
+The chip source offers the case's beats and the response source its words,
+each in order. Each can leave random gaps between transfers, and the sink
+can drive m_sym_tready low at random or hold it low. The three generators
+are xorshift generators of the testbench, seeded from +seed, so that a run
+repeats in either simulator. Inputs change at the falling edge of their
+clock and outputs are sampled at the rising edge, to avoid races with the
+design's gated clocks.
+
+3.4 Checks
+----------
+
+The checks of the following table run in every run. A failed check prints
+a line starting with BENCH FAIL, with the run, the simulation time and the
+expected and actual values. The last line of a run is BENCH PASS only when
+no check failed.
+
+.. table:: Checks of every run
+
+   ===============================================================  ==========================================
+   Check                                                            When
+   ===============================================================  ==========================================
+   symbol data, TUSER and TLAST equal to the case, in order         every accepted symbol
+   m_sym_tvalid held, and m_sym_tdata, TUSER and TLAST unchanged,   every clk_core edge outside a core reset
+   until the symbol is accepted
+   status_busy high from its rise to the last symbol of the field   every clk_core edge
+   status_busy low in the cycle after the last symbol is accepted   every field
+   m_sym_tvalid high only while status_busy is high                 every clk_core edge
+   status_busy rises only after the field's last chip beat, its     workload, quarter, masks, corners, stalls
+   configuration and its response packet have been taken
+   no response payload word taken while status_busy has been high   workload, quarter, masks, corners, stalls
+   for two cycles, and no configuration completed while another
+   waits for its field
+   no status_error pulse, or exactly the number of the case         every clk_core edge, and at the end
+   s_chip_tready low while either reset is asserted                 every clk_chip edge, and 10 ps after
+                                                                    each assertion
+   s_resp_tready, m_sym_tvalid, status_busy and status_error low    every clk_core edge, and 10 ps after
+   while rst_core_n is asserted                                     each assertion
+   s_chip_tready low at the first two clk_chip edges after a        every release
+   release, s_resp_tready at the first two clk_core edges
+   no unknown value on TREADY, TVALID or status outputs after       every clock edge
+   reset, nor on m_sym_tdata, TUSER and TLAST while m_sym_tvalid
+   every expected field out, none partly out, and status_busy and   end of the run
+   m_sym_tvalid low
+   ===============================================================  ==========================================
+
+The testbench also checks the source rules on its own two input streams.
+Each run has a watchdog on simulation time, which fails the run with the
+step it was in and the state of the ports.
+
+3.5 Runs
+--------
+
+The runs are listed in the following table.
+
+.. table:: Runs
+
+   ===========  ========  ========================================================================
+   Run          Case      Content
+   ===========  ========  ========================================================================
+   workload     workload  six fields offered at once and checked, then the 665,000-cycle
+                          subframe window is waited out, then any further fields of the case
+   quarter      quarter   the same with four active codes
+   idle         none      20,000 cycles after reset and alignment without traffic. Every
+                          cycle, m_sym_tvalid, status_busy and status_error are low and both
+                          TREADY are high, since nothing is held
+   masks        masks     every field streamed and checked, busy cycles printed per field
+   corners      corners   every field streamed and checked, fields back to back
+   errors       errors    every field streamed, good fields checked, status_error pulses
+                          counted against the case
+   stalls       quarter   30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
+                          (+seed=7). m_sym_tready is held low for 40,000 cycles from symbol 5 of
+                          the second field, and again from before the third field's first
+                          symbol until m_sym_tvalid has risen. The last configuration is sent
+                          3,000 cycles after its field's chips are complete
+   reset_core   repeat    rst_core_n alone in mid-traffic (section 3.6)
+   reset_chip   repeat    rst_chip_n alone in mid-traffic
+   reset_both   repeat    both resets together at the same points, then four resets of random
+                          kind at random times
+   reset_sweep  repeat    each kind of reset swept over a crossing transfer
+   ===========  ========  ========================================================================
+
+3.6 Reset runs
+--------------
+
+The fields of the repeat case are identical, so every field that leaves
+the detector must equal the first field of the case, whichever fields a
+reset has discarded. Each reset run starts and ends with two fields
+without a reset, and between them runs episodes of one reset each. An
+episode offers one or two fields, asserts the reset after a chosen
+transfer, lets the sources restart, and sends again what the reset lost:
+
+- 1 ns after beats 0, 1, 200 and 366 of the second field are taken, while
+  the first is being solved, and 1 ns after word 100 of the first field's
+  response packet;
+- after a core reset, one complete field, which must come out;
+- after a chip reset alone, the chips of every field whose TLAST beat had
+  not been taken. The field being solved must finish. A field whose last
+  beat was taken can still be lost in the crossing FIFO, so while the
+  detector is quiet for 3,000 cycles with a configuration unanswered, one
+  more chip field is sent, twice at most. Every configuration must end
+  with exactly one field out.
+
+The sweep asserts the reset 0.1 ns to 23.41 ns after the clk_chip edge
+that takes a field's TLAST beat, in 11 steps of 2.331 ns, shorter than a
+clk_core period. Core and double resets discard every field, so their
+sweep points follow each other on chips alone and one checked field ends
+each sweep. Each chip reset point ends with its field checked.
+
+A field made of two transfers would show as a framing error, which fails
+the run because no reset run allows a status_error pulse, or as symbols
+that differ from the case.
+
+3.7 Figures
+-----------
+
+The runs print the figures of the following table. Cycles are clk_core
+edges. The busy time of a field runs from the rise of status_busy, or from
+the previous field's last symbol if that is later, to the acceptance of
+the field's last symbol.
+
+.. table:: Figures
+
+   =========================  ========  ===========================================================
+   Figure                     Run       Measurement
+   =========================  ========  ===========================================================
+   subframe_cycles            workload  first chip beat of field 0 to the last symbol of field 5
+   iteration_cycles           workload  busy-time difference of two fields with equal masks over
+                                        their difference in iterations run, the largest over all
+                                        such pairs
+   turnaround_cycles          workload  iteration_cycles less the forward, adjoint and residual
+                                        pass lengths for 16 codes
+   workload_start_ns          workload  time of the first chip beat, the start of the power window
+   workload_end_ns            workload  start plus 665,000 clk_core periods, the end of the window
+   workload_symbols_end_ns    workload  time of the last symbol of field 5
+   quarter_subframe_cycles,   quarter   as for the workload
+   quarter_start_ns, ...
+   idle_start_ns,             idle      the idle window, 100 cycles after alignment
+   idle_end_ns
+   masks_fieldN_cycles        masks     busy time of field N
+   =========================  ========  ===========================================================
+
+The iteration figure is an average over the iterations of a field, and
+assumes that the fields compared differ in nothing but their iterations.
+The pass lengths come from the schedule of the design for LANES = 4, the
+RTL's default, which the testbench cannot read.
+
+3.8 Limits
+----------
+
+The following are not checked:
+
+- m_sym_tdata, m_sym_tuser and m_sym_tlast while m_sym_tvalid is low,
+  which the interface leaves undefined;
+- scan_out, and operation with test_mode or scan_en high;
+- the latency of a status_error pulse after its cause, and two errors
+  falling in the same cycle, which the cases do not force;
+- the time from a field's last input to the rise of status_busy, beyond
+  its order;
+- that TREADY never waits for TVALID, except in the idle run;
+- which fields a reset discards, beyond every field out being exact and
+  every configuration getting one field.

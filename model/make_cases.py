@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# make_cases.py: generator of the testbench cases
+# ---------------------------------------------------------------
+"""Writes tests/cases/NAME/ for every case from a fixed seed.
+
+Every field carries random QPSK symbols on combined responses (a Walsh
+code of length 16 times a cell scrambling sequence, convolved with a
+16-tap channel of exponentially decaying power per code and antenna),
+with noise 12 dB below the received signal at each antenna. Responses are
+scaled to a peak component of 30000 and chips to 1900. sigma^2 is the
+MMSE value and the output scale puts a symbol component near 2^13.
+
+Cases (LANES = 4):
+  workload  six fields, 16 codes, cap 8, new responses each field, then
+            the first field again at cap 1
+  quarter   six fields, codes {0, 5, 10, 15}, cap 8
+  masks     masks {0,2,4,6} and {0,4,8,12} and {5} at cap 8, 15 codes at cap 2
+  corners   cap 15 then cap 1 back to back, sigma^2 = 0, largest sigma^2,
+            all-zero chips, a residual that reaches exactly zero
+  errors    truncated response packet, reused responses, null packet,
+            cap 0, empty mask, unknown type, wrong length, early and late
+            chip TLAST
+  repeat    four identical fields
+"""
+
+import argparse
+import dataclasses
+import os
+import sys
+
+import numpy as np
+
+from datapath import CHIPS, SYMBOLS, TAPS, Datapath, Field
+from fields import make_field
+from streams import (Case, chip_beats, configuration_packet, configuration_words,
+                     field_word, header, packet, response_packet, response_payload,
+                     symbol_beats)
+
+SEED = 1
+SNR_DB = 12.0
+
+
+class Builder:
+    def __init__(self, name, lanes):
+        self.case = Case(name)
+        self.lanes = lanes
+        self.fields = []
+
+    def add(self, data, between=()):
+        """Configuration, responses when new, chips and expected symbols.
+
+        Packets in between are sent after the configuration and count as
+        errors.
+        """
+        self.case.resp += configuration_packet(data)
+        for words, last_at in between:
+            self.bad_packet(words, last_at)
+        if data.new_responses:
+            self.case.resp += response_packet(data)
+        self.case.chips += chip_beats(data.chip_i, data.chip_q)
+        result = Datapath(lanes=self.lanes).run(data)
+        self.case.expect += symbol_beats(data, result)
+        self.case.fields.append(field_word(data.mask, data.cap, data.new_responses, True,
+                                           result.iterations))
+        self.fields.append((data, result))
+        return result
+
+    def drop_chips(self, chip_i, chip_q, last_at, count):
+        self.case.chips += chip_beats(chip_i, chip_q, last_at=last_at, count=count)
+        self.case.fields.append(field_word(0, 0, False, False, 0))
+        self.case.errors += 1
+
+    def bad_packet(self, words, last_at=None):
+        self.case.resp += packet(words, last_at)
+        self.case.errors += 1
+
+
+def reuse(rng, mask, cap, responses):
+    """Field on the responses of an earlier one, new symbols and noise."""
+    return make_field(rng, mask, cap, snr_db=SNR_DB, responses=responses,
+                      new_responses=False)[0]
+
+
+# ---------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------
+
+def workload(builder, rng):
+    fields = [make_field(rng, 0xFFFF, 8, snr_db=SNR_DB)[0] for _ in range(6)]
+    for data in fields:
+        builder.add(data)
+
+    # A seventh field, the first one again at cap 1, follows the subframe
+    # window, so that the iteration time can be measured at the ports.
+    builder.add(dataclasses.replace(fields[0], cap=1))
+
+
+def quarter(builder, rng):
+    for _ in range(6):
+        builder.add(make_field(rng, 0x8421, 8, snr_db=SNR_DB)[0])
+
+
+def masks(builder, rng):
+    for mask, cap in ((0x0055, 8), (0x1111, 8), (0x0020, 8), (0xFBFF, 2)):
+        builder.add(make_field(rng, mask, cap, snr_db=SNR_DB)[0])
+
+
+def exact_field():
+    """One code on single real taps of 2^14, noiseless chips of +-1024."""
+    response_i = np.zeros((1, 2, TAPS), np.int64)
+    response_q = np.zeros((1, 2, TAPS), np.int64)
+    response_i[0, 0, 0] = 16384
+    response_i[0, 1, 5] = 16384
+    chip_i = np.zeros((2, CHIPS), np.int64)
+    chip_q = np.zeros((2, CHIPS), np.int64)
+    pattern = np.random.default_rng(SEED).choice([-1024, 1024], (2, SYMBOLS))
+    for symbol in range(SYMBOLS):
+        chip_i[0, 16 * symbol] = pattern[0, symbol]
+        chip_q[0, 16 * symbol] = pattern[1, symbol]
+        chip_i[1, 16 * symbol + 5] = pattern[0, symbol]
+        chip_q[1, 16 * symbol + 5] = pattern[1, symbol]
+    return Field(mask=0x0080, cap=4, sigma_mantissa=0, sigma_exponent=0, scale=17,
+                 response_i=response_i, response_q=response_q,
+                 chip_i=chip_i, chip_q=chip_q)
+
+
+def corners(builder, rng):
+    builder.add(make_field(rng, 0x1008, 15, snr_db=SNR_DB)[0])
+    builder.add(make_field(rng, 0x1008, 1, snr_db=SNR_DB)[0])
+    builder.add(make_field(rng, 0x000F, 8, snr_db=SNR_DB, regularize=False)[0])
+
+    largest = make_field(rng, 0x0201, 4, snr_db=SNR_DB)[0]
+    largest.sigma_mantissa, largest.sigma_exponent, largest.scale = 0xFFFFFF, 127, 63
+    builder.add(largest)
+
+    silent = make_field(rng, 0x0006, 4, snr_db=SNR_DB)[0]
+    silent.chip_i = np.zeros_like(silent.chip_i)
+    silent.chip_q = np.zeros_like(silent.chip_q)
+    builder.add(silent)
+
+    builder.add(exact_field())
+
+
+def errors(builder, rng):
+    # truncated response packet, then the good one
+    first, _, responses = make_field(rng, 0x0C03, 2, snr_db=SNR_DB)
+    payload = response_payload(first)
+    truncated = [header(0x02, len(payload))] + payload[:100]
+    builder.add(first, between=[(truncated, None)])
+
+    # null packet, then a field on reused responses
+    builder.case.resp += packet([header(0x00, 0)])
+    builder.add(reuse(rng, 0x0C03, 2, responses))
+
+    # rejected packets: cap 0, empty mask, unknown type, wrong length
+    builder.bad_packet(configuration_words(0x0C03, 0, True, 20, 0x800000, 10))
+    builder.bad_packet(configuration_words(0x0000, 2, True, 20, 0x800000, 10))
+    builder.bad_packet([header(0x05, 3), 0x12345678, 0x9ABCDEF0, 0x0F0F0F0F])
+    builder.bad_packet([header(0x01, 3), 0x0A800000, 0x14020C03, 0x00000000])
+
+    # early chip TLAST, then a field with new responses
+    third, _, responses = make_field(rng, 0x0180, 2, snr_db=SNR_DB)
+    builder.drop_chips(third.chip_i, third.chip_q, last_at=199, count=200)
+    builder.add(third)
+
+    # late chip TLAST, then a field on reused responses
+    fourth = reuse(rng, 0x0180, 3, responses)
+    builder.drop_chips(fourth.chip_i, fourth.chip_q, last_at=379, count=380)
+    builder.add(fourth)
+
+
+def repeat(builder, rng):
+    data = make_field(rng, 0x0303, 4, snr_db=SNR_DB)[0]
+    for _ in range(4):
+        builder.add(data)
+
+
+CASES = [("workload", workload), ("quarter", quarter), ("masks", masks),
+         ("corners", corners), ("errors", errors), ("repeat", repeat)]
+
+
+def build(name, function, lanes):
+    rng = np.random.default_rng([SEED, [case for case, _ in CASES].index(name)])
+    builder = Builder(name, lanes)
+    function(builder, rng)
+    return builder
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    for name, function in CASES:
+        if arguments.cases and name not in arguments.cases:
+            continue
+        builder = build(name, function, arguments.lanes)
+        builder.case.write(os.path.join(arguments.out, name))
+        print(f"{name:<10} fields {len(builder.fields)}  symbols {len(builder.case.expect)}"
+              f"  errors {builder.case.errors}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
