@@ -152,8 +152,11 @@ words for n active codes. For each active code in ascending code order
 taps of antenna 1. Payload word 62 r + 31 a + t holds tap t of antenna a,
 with I in bits 15:0 and Q in bits 31:16, both two's complement.
 
-Each accepted response header clears the responses-valid flag, and the
-flag is set only when the packet ends with TLAST on its last word. The
+A response header is accepted when the waiting configuration asks for
+new responses, has not got them, and the length is 62 n. Each accepted
+response header clears the responses-valid flag, and the flag is set only
+when the packet ends with TLAST on its last word. A rejected header leaves
+the flag and the banks unchanged. The
 banks are written as words arrive, so a bad packet leaves no usable set. A
 later good packet for the same configuration is still taken.
 
@@ -161,13 +164,14 @@ later good packet for the same configuration is still taken.
 --------------------------
 
 One configuration can wait for its field. The block holds s_resp_tready
-low after a configuration header while another configuration waits, until
-that one's field starts.
+low after a configuration header without TLAST while another
+configuration waits, until that one's field starts.
 
 A response packet is accepted only while the waiting configuration asks for
-new responses and has not got them. s_resp_tready is held low after its
-header while a field is being solved or output, because the banks are in
-use, and the words are taken once the block is idle. A field that asks for
+new responses and has not got them. s_resp_tready is held low after every
+response header without TLAST while a field is being solved or output,
+because the banks are in use, and the words are taken once the block is
+idle. This holds for a header that is then rejected as well. A field that asks for
 new responses can start only after its response packet has ended well.
 
 A configuration with new responses clear reuses the response set in the
@@ -188,7 +192,8 @@ TLAST, and gives one status_error event:
 - a null packet whose length is not 0;
 - TLAST before the last word of the stated length, or not on it.
 
-In the last case the packet ends at the word with TLAST. A dropped
+In the last case the packet ends at the word with TLAST. A packet gives
+one status_error event, whatever number of faults it has. A dropped
 configuration leaves the waiting one unchanged. A dropped response packet
 whose header was accepted leaves the responses-valid flag clear.
 
@@ -263,7 +268,17 @@ After either reset the chip stream is dropped up to and including the next
 beat with s_chip_tlast high. After a core reset s_resp is dropped up to and
 including the next word with TLAST. Neither drop is an error. An upstream
 that restarts with its reset sends one beat with s_chip_tlast high, and one
-null packet, to align the streams.
+null packet, to align the streams. If only the upstream restarts, its
+aligning beat is an early TLAST and gives one status_error event, and its
+null packet gives none.
+
+Beats transferred before a reset and not yet stored in a chip buffer are
+discarded with the FIFO, and the drop that follows a reset counts only
+beats transferred after it. A field whose last beat is transferred less
+than 160 ns before rst_chip_n is asserted may be solved or discarded (about
+2 clk_chip and 14 clk_core periods of crossing and packing). An earlier
+field is solved. A core reset also discards status_error events not yet
+signalled.
 
 In test_mode, every reset synchronizer, of its own domain or of the far
 side, passes its reset port straight through, so that shifting never resets

@@ -121,13 +121,14 @@ Quantity                               Format
 =====================================  ====================================================
 Received chip                          12-bit I and Q, two chips to a 48-bit word
 Combined response tap                  16-bit I and Q
-Vectors x, r, p, q                     16-bit I and Q with a vector exponent, two symbols
-                                       to a 64-bit word
-Chip-domain product                    16-bit I and Q with a pass exponent, two chips to a
-                                       64-bit word
+Vectors x, r, p, q                     16-bit I and Q with a 10-bit vector exponent, two
+                                       symbols to a 64-bit word
+Chip-domain product                    16-bit I and Q with a 10-bit pass exponent, two
+                                       chips to a 64-bit word
 Lane accumulator                       40 bits a component
-Scalars delta, rho, alpha, beta,       floating point, 24-bit mantissa, 8-bit exponent
-sigma^2                                (10-bit inside the step-size unit)
+Scalars delta, rho, alpha, beta        floating point, 24-bit mantissa, 10-bit exponent,
+                                       handed to the vector update with a 16-bit mantissa
+sigma^2                                24-bit mantissa, 8-bit exponent in the configuration
 =====================================  ====================================================
 
 The fixed-point solution after eight iterations lies within -40 dB (error

@@ -1,0 +1,140 @@
+// ---------------------------------------------------------------
+// field_queue.sv: chip buffer states and field hand-over
+// ---------------------------------------------------------------
+
+module field_queue (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        commit,
+  input  logic [11:0] commit_chip_or,
+  output logic        buffer_free,
+  output logic        write_buffer,
+  input  logic        config_valid,
+  input  logic        config_ready,
+  input  logic [31:0] config_sigma2,
+  input  logic [15:0] config_mask,
+  input  logic [3:0]  config_cap,
+  input  logic [5:0]  config_out_scale,
+  input  logic [15:0] loaded_resp_or,
+  input  logic [21:0] loaded_resp_sum,
+  input  logic        field_start,
+  input  logic        chips_release,
+  output logic        field_valid,
+  output logic        field_buffer,
+  output logic [31:0] field_sigma2,
+  output logic [15:0] field_mask,
+  output logic [3:0]  field_cap,
+  output logic [5:0]  field_out_scale,
+  output logic [11:0] field_chip_or,
+  output logic [15:0] resp_or,
+  output logic [21:0] resp_sum
+);
+
+  logic [1:0]  filled;
+  logic [1:0]  active;
+  logic        read_buffer;
+  logic        active_buffer;
+  logic        release_delayed;
+  logic        ready;
+  logic        field_valid_next;
+  logic        load_outputs;
+  logic [11:0] chip_or [2];
+  logic        control_clock;
+  logic        output_clock;
+
+  // A buffer is free when it holds no complete field and is not being read
+  assign buffer_free      = ~filled[write_buffer] & ~active[write_buffer];
+  assign ready            = filled[read_buffer] & config_valid & config_ready;
+  assign field_valid_next = ready & ~field_start;
+  assign load_outputs     = field_valid_next & ~field_valid;
+
+  // ---------------------------------------------------------------
+  // Buffer states
+  // ---------------------------------------------------------------
+
+  clock_gate u_control_gate (
+    .clk         (clk_core),
+    .enable      (commit | field_start | chips_release | release_delayed | (field_valid_next ^ field_valid)),
+    .test_enable (test_enable),
+    .gated_clock (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      filled          <= '0;
+      active          <= '0;
+      write_buffer    <= 1'b0;
+      read_buffer     <= 1'b0;
+      active_buffer   <= 1'b0;
+      release_delayed <= 1'b0;
+      field_valid     <= 1'b0;
+    end else begin
+      field_valid     <= field_valid_next;
+      release_delayed <= chips_release;
+      if (commit) begin
+        filled[write_buffer] <= 1'b1;
+        write_buffer         <= ~write_buffer;
+      end
+      if (field_start) begin
+        filled[read_buffer] <= 1'b0;
+        active[read_buffer] <= 1'b1;
+        active_buffer       <= read_buffer;
+        read_buffer         <= ~read_buffer;
+      end
+      if (release_delayed) begin
+        active[active_buffer] <= 1'b0;
+      end
+    end
+  end
+
+  // Field magnitude OR of each buffer
+  for (genvar b = 0; b < 2; b++) begin : buffers
+    logic        or_clock;
+    logic [11:0] stored;
+
+    clock_gate u_or_gate (
+      .clk         (clk_core),
+      .enable      (commit & (write_buffer == 1'(b))),
+      .test_enable (test_enable),
+      .gated_clock (or_clock)
+    );
+
+    always_ff @(posedge or_clock) begin
+      stored <= commit_chip_or;
+    end
+
+    assign chip_or[b] = stored;
+  end
+
+  // ---------------------------------------------------------------
+  // Field outputs, loaded as field_valid rises
+  // ---------------------------------------------------------------
+
+  clock_gate u_output_gate (
+    .clk         (clk_core),
+    .enable      (load_outputs),
+    .test_enable (test_enable),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    field_buffer    <= read_buffer;
+    field_sigma2    <= config_sigma2;
+    field_mask      <= config_mask;
+    field_cap       <= config_cap;
+    field_out_scale <= config_out_scale;
+    field_chip_or   <= chip_or[read_buffer];
+    resp_or         <= loaded_resp_or;
+    resp_sum        <= loaded_resp_sum;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!field_start || field_valid);
+      assert (!release_delayed || active[active_buffer]);
+      assert (!commit || buffer_free);
+    end
+  end
+
+endmodule
