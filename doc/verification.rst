@@ -155,7 +155,10 @@ testbench reads its case files and writes none.
    +test=NAME      workload         run of section 3.5
    +seed=N         1                seed of the stream gaps and the random resets
    +period_ns=P    7.518            clk_core period in ns
-   +case=NAME      set by the run   case folder under tests/cases
+   +case=NAME      set by the run   case folder
+   +case_folder=D  tests/cases      folder that holds the case folders
+   +sweep_points   13               points of each reset sweep
+   +sweep_step_ns  5.1              step of the reset sweeps in ns
    ==============  ===============  ==================================================
 
 ``make bench`` builds the testbench with Verilator and runs every run,
@@ -185,9 +188,8 @@ clk_core period during a run.
 Both resets fall at 1 ns, so that every asynchronous reset sees an edge
 before the first clock edge, and checks start 1 ns later. rst_chip_n is
 released eight clk_chip periods later and rst_core_n 3.3 clk_core periods
-after that. A reset
-during a run lasts exactly its minimum length, and when both are asserted
-together each is released after its own length.
+after that. A reset during a run lasts exactly its minimum length, and when
+both are asserted together each is released after its own length.
 
 After any reset, including the first, the chip source drops the beat it
 offered and sends one beat with s_chip_tlast high, and the response source
@@ -268,11 +270,14 @@ The runs are listed in the following table.
    corners      corners   every field streamed and checked, fields back to back
    errors       errors    every field streamed, good fields checked, status_error pulses
                           counted against the case
-   stalls       quarter   30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
-                          (+seed=7). m_sym_tready is held low for 40,000 cycles from symbol 5 of
-                          the second field, and again from before the third field's first
-                          symbol until m_sym_tvalid has risen. The last configuration is sent
-                          3,000 cycles after its field's chips are complete
+   stalls       repeat    30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
+                          (+seed=7). Fields 1 to 3 reuse the responses of field 0 (new
+                          responses cleared, response packet left out), so that only the
+                          egress holds the next field back. m_sym_tready is held low for
+                          40,000 cycles from symbol 5 of field 1, more than a field's solution
+                          time, and again from before the first symbol of field 2 until
+                          m_sym_tvalid has risen. The configuration of field 3 is sent 2,000
+                          cycles after its chips are complete
    reset_core   repeat    rst_core_n alone in mid-traffic (section 3.6)
    reset_chip   repeat    rst_chip_n alone in mid-traffic
    reset_both   repeat    both resets together at the same points, then four resets of random
@@ -285,7 +290,7 @@ The runs are listed in the following table.
 
 The fields of the repeat case are identical, so every field that leaves
 the detector must equal the first field of the case, whichever fields a
-reset has discarded. Each reset run starts and ends with two fields
+reset has discarded. Each reset run starts and ends with one field
 without a reset, and between them runs episodes of one reset each. An
 episode offers one or two fields, asserts the reset after a chosen
 transfer, lets the sources restart, and sends again what the reset lost:
@@ -297,15 +302,20 @@ transfer, lets the sources restart, and sends again what the reset lost:
 - after a chip reset alone, the chips of every field whose TLAST beat had
   not been taken. The field being solved must finish. A field whose last
   beat was taken can still be lost in the crossing FIFO, so while the
-  detector is quiet for 3,000 cycles with a configuration unanswered, one
+  detector is quiet for 2,000 cycles with a configuration unanswered, one
   more chip field is sent, twice at most. Every configuration must end
   with exactly one field out.
 
-The sweep asserts the reset 0.1 ns to 23.41 ns after the clk_chip edge
-that takes a field's TLAST beat, in 11 steps of 2.331 ns, shorter than a
-clk_core period. Core and double resets discard every field, so their
-sweep points follow each other on chips alone and one checked field ends
-each sweep. Each chip reset point ends with its field checked.
+The sweep asserts the reset 0.1 ns to 61.3 ns after the clk_chip edge
+that takes a field's TLAST beat, in 13 steps of 5.1 ns, shorter than a
+clk_core period. The window spans the whole crossing of that beat. A chip
+reset loses the field up to about 45 ns after the edge and keeps it from
+then on, and the run fails if every point gives the same outcome, since
+the window would then have missed the crossing. Core and double resets
+discard every field, so their sweep points follow each other on chips
+alone and one checked field ends each sweep. Each chip reset point ends
+with its field checked. The plusargs +sweep_points and +sweep_step_ns
+change the sweep.
 
 A field made of two transfers would show as a framing error, which fails
 the run because no reset run allows a status_error pulse, or as symbols
@@ -334,7 +344,9 @@ the field's last symbol.
    workload_end_ns            workload  start plus 665,000 clk_core periods, the end of the window
    workload_symbols_end_ns    workload  time of the last symbol of field 5
    quarter_subframe_cycles,   quarter   as for the workload
-   quarter_start_ns, ...
+   quarter_start_ns,
+   quarter_end_ns,
+   quarter_symbols_end_ns
    idle_start_ns,             idle      the idle window, 100 cycles after alignment
    idle_end_ns
    masks_fieldN_cycles        masks     busy time of field N
@@ -342,8 +354,9 @@ the field's last symbol.
 
 The iteration figure is an average over the iterations of a field, and
 assumes that the fields compared differ in nothing but their iterations.
-The pass lengths come from the schedule of the design for LANES = 4, the
-RTL's default, which the testbench cannot read.
+The pass lengths are those of section 3.1 of the specification, for
+LANES = 4, the RTL's default, which the testbench cannot read. They leave
+the pipeline fill of each pass in the turnaround figure.
 
 3.8 Limits
 ----------
@@ -359,4 +372,6 @@ The following are not checked:
   its order;
 - that TREADY never waits for TVALID, except in the idle run;
 - which fields a reset discards, beyond every field out being exact and
-  every configuration getting one field.
+  every configuration getting one field. The reset runs rely on the
+  identical fields of the repeat case for this;
+- the stall run with seeds other than 7, which are left to ``ARGS``.
