@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------
+# tools.mk: command lines of the synthesis, layout and proof tools
+# ---------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTHESIS_SCRIPTS := tools/synth.tcl
+
+# Environment: the top, sources, include folders, SDC and output folder
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+             SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
+             gatesyn tools/synth.tcl
+
+# ---------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------
+
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# A stage script runs in a fresh session and exits; a Tcl error fails it.
+ROUTER = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# ---------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------
+
+# Arguments: netlist, synthesis stages folder, work folder, RTL files
+PROVE = TOP=$(TOP) THREADS=$(THREADS) tools/eqcheck.sh
