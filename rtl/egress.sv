@@ -80,8 +80,12 @@ module egress (
     .gated_clock (output_clock)
   );
 
-  always_ff @(posedge output_clock) begin
-    if (skid_valid) begin
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      m_sym_tdata <= '0;
+      m_sym_tuser <= '0;
+      m_sym_tlast <= 1'b0;
+    end else if (skid_valid) begin
       m_sym_tdata <= skid_data;
       m_sym_tuser <= skid_code;
       m_sym_tlast <= skid_last;

@@ -36,13 +36,15 @@ module cgjd_tb;
   // ===============================================================
 
   // LANES must equal the RTL's default, which the testbench cannot read.
-  // The pass lengths for 16 active codes are those of the specification,
-  // section 3.1 (Cycles), which leave pipeline fill to the turnaround.
+  // Pass lengths for 16 active codes are those of Schedule, section 4.1:
+  // forward 22 NB S - S + n - 1 + 14, adjoint 22 NB S - S + n + 4 and
+  // residual 44 H + 16, with S = 16 and H = 8.
   localparam int LANES           = 4;
   localparam int TAP_BLOCKS      = (62 + LANES - 1) / LANES;
-  localparam int FORWARD_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * 16;
-  localparam int ADJOINT_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * 16;
-  localparam int RESIDUAL_CYCLES = 16 * CODE_SYMBOLS;
+  localparam int STEP_CYCLES     = 16;
+  localparam int FORWARD_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * STEP_CYCLES - STEP_CYCLES + 16 - 1 + 14;
+  localparam int ADJOINT_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * STEP_CYCLES - STEP_CYCLES + 16 + 4;
+  localparam int RESIDUAL_CYCLES = 44 * 8 + 16;
 
   // ===============================================================
   // Run settings
@@ -1072,8 +1074,13 @@ module cgjd_tb;
     end_ns     = first_beat_ns + SUBFRAME_CYCLES * core_period_ns;
     if (core_cycle > window_end)
       $display("%s: the %0d fields overran the subframe window by %0d cycles", prefix, window_fields, core_cycle - window_end);
-    if (core_cycle < window_end)
+    // The quarter-load run stops after its six fields, to keep the runs
+    // short. Its power is that window's energy plus idle power for the rest
+    // of the subframe, from the idle run.
+    if (prefix == "workload" && core_cycle < window_end)
       wait_cycles(int'(window_end - core_cycle));
+    if (prefix != "workload")
+      end_ns = $realtime;
 
     if (prefix == "workload")
       $display("FIGURE subframe_cycles %0d", subframe);
