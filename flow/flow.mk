@@ -1,0 +1,180 @@
+# ---------------------------------------------------------------
+# flow.mk: synthesis and layout stages of the cgjd block
+# ---------------------------------------------------------------
+
+TOP       ?= cgjd
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR  ?= $(BUILD)/flow
+FUNC_SDC  ?= constraints/cgjd_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Sources come from design.json once it exists, else every rtl/*.sv
+ifeq ($(origin RTL_FILES),undefined)
+  ifneq ($(wildcard design.json),)
+    RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+  else
+    RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+  endif
+endif
+
+# Views are those that sign-off reads: the platform's cell views, and a
+# macro's views from the platform where it has them, else from the PDK.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS   := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+macro_view    = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(SRAM_DIR)/$(1))
+
+TECH_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach cell,$(SRAM_CELLS),$(call macro_view,lef/$(cell).lef))
+
+# The platform's SRAM views give A_DOUT a load limit of 6.4e-14 pF, a
+# unit slip for the 0.064 pF at which their tables end. The flow reads
+# copies with the limit mended; sign-off reads the originals and holds
+# these pins to the SDC's limit.
+VIEW_DIR   := $(BUILD)/views
+SLOW_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach cell,$(SRAM_CELLS),$(VIEW_DIR)/$(cell)_slow_1p08V_125C.lib)
+FAST_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach cell,$(SRAM_CELLS),$(VIEW_DIR)/$(cell)_fast_1p32V_m55C.lib)
+MACRO_LIBS := $(filter $(VIEW_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
+VIEWS      := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+
+.SECONDEXPANSION:
+$(VIEW_DIR)/%.lib: $$(call macro_view,lib/$$*.lib)
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and its settings. It is
+# rewritten only when they change, so a stage reruns on new content and
+# never on a new date alone.
+stamp = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Runs one stage and shows the end of its log when it fails
+logged = mkdir -p $(FLOW_DIR)/logs && $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || \
+         { tail -25 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/units.rpt
+
+$(SYNTH_DIR)/synth.sum: FORCE | $(MACRO_LIBS)
+	@$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPTS) $(VIEWS),$(TOP) $(RTL_INCLUDES) $(SYNTHESIS_VERSION))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)/logs
+	$(SYNTHESIZE) > $(SYNTH_DIR)/logs/synth.log 2>&1 || { tail -25 $(SYNTH_DIR)/logs/synth.log; exit 1; }
+
+$(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/$(TOP).v scripts/unit_cells.py $(SLOW_LIBS)
+	python3 scripts/unit_cells.py $< $(addprefix --liberty ,$(SLOW_LIBS)) > $@
+
+# ---------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------
+
+.PHONY: floorplan scan grid place
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan:      $(FLOW_DIR)/2_scan.odb
+grid:      $(FLOW_DIR)/3_grid.odb
+place:     $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/floorplan.sum: FORCE | $(SYNTH_DIR)/$(TOP).v $(MACRO_LIBS)
+	@$(call stamp,$(SYNTH_DIR)/$(TOP).v $(VIEWS) flow/setup.tcl flow/floorplan.tcl,$(ROUTER_VERSION))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	$(call logged,NETLIST=$(SYNTH_DIR)/$(TOP).v $(ROUTER) flow/floorplan.tcl,1_floorplan)
+
+$(FLOW_DIR)/scan.sum: FORCE | $(FLOW_DIR)/1_floorplan.odb
+	@$(call stamp,$(FLOW_DIR)/1_floorplan.odb $(VIEWS) flow/setup.tcl flow/scan_swap.tcl,$(ROUTER_VERSION))
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.sum
+	$(call logged,$(ROUTER) flow/scan_swap.tcl,2_scan)
+
+$(FLOW_DIR)/grid.sum: FORCE | $(FLOW_DIR)/2_scan.odb
+	@$(call stamp,$(FLOW_DIR)/2_scan.odb $(VIEWS) flow/setup.tcl flow/power.tcl,$(ROUTER_VERSION))
+
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/grid.sum
+	$(call logged,$(ROUTER) flow/power.tcl,3_grid)
+
+$(FLOW_DIR)/place.sum: FORCE | $(FLOW_DIR)/3_grid.odb
+	@$(call stamp,$(FLOW_DIR)/3_grid.odb $(VIEWS) flow/setup.tcl flow/place.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.sum
+	$(call logged,$(ROUTER) flow/place.tcl,4_place)
+
+$(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
+	@test -f $@
+
+# A global route of the placement, for its overflow; the routes are not kept.
+.PHONY: congestion
+congestion: $(FLOW_DIR)/reports/congestion.rpt
+
+$(FLOW_DIR)/congestion.sum: FORCE | $(FLOW_DIR)/4_place.odb
+	@$(call stamp,$(FLOW_DIR)/4_place.odb $(VIEWS) flow/setup.tcl flow/congestion.tcl,$(ROUTER_VERSION))
+
+$(FLOW_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.sum
+	$(call logged,$(ROUTER) flow/congestion.tcl,5_congestion)
+
+# ---------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------
+
+EQUIV_DIR ?= $(BUILD)/equiv
+
+# The placed netlist is the last of the flow, with scan flops held in
+# functional mode; the synthesized one is proved on its own as well.
+.PHONY: equiv equiv-synth
+equiv: $(FLOW_DIR)/4_place.v $(SYNTH_DIR)/$(TOP).v
+	$(PROVE) $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/place $(RTL_FILES)
+
+equiv-synth: $(SYNTH_DIR)/$(TOP).v
+	$(PROVE) $< $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL_FILES)
+
+# ---------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_DIR)/4_place.def
+	python3 scripts/check_floorplan.py $< --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS))
+
+# The committed bad floorplan must be refused, on each of its faults.
+BAD_FLOORPLAN := tests/cases/bad_floorplan.def
+BAD_FAULTS    := "row S orientation" "keep-outs" "chip pins over their opening" "VDD taps" "block utilization"
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py $(BAD_FLOORPLAN) --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) > $(BUILD)/bad_floorplan.txt; then \
+	    cat $(BUILD)/bad_floorplan.txt; echo "check_floorplan passed $(BAD_FLOORPLAN)"; exit 1; \
+	fi
+	@for fault in $(BAD_FAULTS); do \
+	    grep -q "^FAIL  $$fault " $(BUILD)/bad_floorplan.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan refused $(BAD_FLOORPLAN) on each planted fault"
+
+# ---------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------
+
+.PHONY: picture
+picture: runs/cgjd_place.png
+
+# The picture is generated, and kept in runs/ with a 16-colour palette.
+runs/cgjd_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
+	DEF=$< PICTURE=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1 \
+	    flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	convert $(FLOW_DIR)/place.png -colors 16 PNG8:$@

@@ -1,0 +1,107 @@
+# ---------------------------------------------------------------
+# cgjd.toml: sign-off configuration of the detector block
+# ---------------------------------------------------------------
+
+include = "signoff/cgjd.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cgjd.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cgjd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cgjd_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ---------------------------------------------------------------
+
+# The status outputs leave on the south edge with the symbols
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# In shift mode the stream ports keep their functional budgets, against
+# the 40 ns shift clock
+[[timing.port]]
+name      = "s_chip_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.8]
+output_ns = [0.0, 9.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "s_resp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "m_sym_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# The kit's 256x48 and 256x64 views state the read-data load limit as
+# 6.4e-14 pF, a unit slip for 0.064 pF (the 256x32 view and every delay
+# table end at 0.064 pF). The SDC holds these pins to 0.064 pF.
+[[timing.macro_pin]]
+name   = ["rxbuf*.u_macro/A_DOUT*", "vec_*.u_macro/A_DOUT*", "chprod*.u_macro/A_DOUT*"]
+reason = "Liberty's max_capacitance of 6.4e-14 pF on A_DOUT is a unit slip for 0.064 pF"
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
