@@ -11,7 +11,25 @@ export BUILD THREADS
 all: help
 
 help:
-	@echo "targets: model cases bench synth floorplan place signoff"
+	@echo "targets: ci model cases bench sim synth floorplan place gate equiv signoff"
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+
+SIGNOFF = signoff run signoff/cgjd.toml -j $(THREADS)
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+ci-flow:
+	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
+
+ci-early: ci-flow
+	$(SIGNOFF) --early $(BUILD)/flow/4_place.def --out $(BUILD)/ci/early
 
 include tools/tools.mk
 -include tools/sim.mk

@@ -16,7 +16,8 @@ Every stream is AXI4-Stream. A transfer happens on a rising clock edge at
 which TVALID and TREADY are both high, and a source holds TDATA, TUSER and
 TLAST stable while TVALID is high and TREADY low. The block never waits for
 TVALID before raising TREADY, and never waits for TREADY before raising
-m_sym_tvalid.
+m_sym_tvalid. When idle and out of reset, s_chip_tready and s_resp_tready
+are high.
 
 All rules below are given at the ports. A number that the testbench needs
 is given once, here, and the arithmetic of the symbols is given in
@@ -230,11 +231,17 @@ order, symbols 0 to 21. m_sym_tdata holds I in bits 15:0 and Q in bits
 31:16, two's complement, m_sym_tuser the code index, and m_sym_tlast is
 high on the field's last symbol (the 22 n-th). m_sym_tready may be held low
 for any time. The next field waits for the last symbol to be accepted, so
-a stall never mixes two fields.
+a stall never mixes two fields. While m_sym_tvalid is low, m_sym_tdata,
+m_sym_tuser and m_sym_tlast hold the last symbol sent, and they are zero
+after a core reset.
 
 status_busy rises in the cycle after a field starts and falls in the cycle
-after its last symbol is accepted. status_error is high for one clk_core
-cycle for each event of sections 3.2 and 4.5.
+after its last symbol is accepted, so it is low for at least one cycle
+between two fields. status_error is high for one clk_core cycle for each
+event of sections 3.2 and 4.5. Both are low while the core is in reset.
+The time from a field's start to its first response-bank access, and the
+delay of a status_error pulse after its cause, are free within a few
+cycles, and no check depends on them.
 
 7 Resets
 ========
@@ -247,10 +254,10 @@ domain. The effect of each reset alone is given in the following table.
 Reset           Effect                                                          Minimum length
 ==============  ==============================================================  ================
 rst_core_n      discards the field in progress, the chips held in both          4 clk_chip
-                buffers, the waiting configuration and the responses-valid      periods (98 ns)
+                buffers, the waiting configuration and the responses-valid      periods (97.7 ns)
                 flag, and both sides of the crossing FIFO
 rst_chip_n      discards the partly received field and both sides of the       4 clk_core
-                crossing FIFO. A field in progress and full buffers are kept    periods (31 ns)
+                crossing FIFO. A field in progress and full buffers are kept    periods (30.1 ns)
 ==============  ==============================================================  ================
 
 The minimum length lets the far side's synchronizer (two stages) see the
@@ -261,14 +268,16 @@ While a reset is asserted, and until both domains have left reset,
 s_chip_tready is low. It falls at once when either reset is asserted.
 s_resp_tready and m_sym_tvalid are low while the core is in reset, and
 s_resp_tready rises no earlier than the second clk_core edge after
-rst_core_n is released. A transfer in the first cycle in which TREADY is
+rst_core_n is released, and s_chip_tready no earlier than the second
+clk_chip edge after the later of the two releases. A transfer in the first cycle in which TREADY is
 high is taken normally.
 
 After either reset the chip stream is dropped up to and including the next
 beat with s_chip_tlast high. After a core reset s_resp is dropped up to and
 including the next word with TLAST. Neither drop is an error. An upstream
 that restarts with its reset sends one beat with s_chip_tlast high, and one
-null packet, to align the streams. If only the upstream restarts, its
+null packet, to align the streams, and so does an upstream after the
+power-up reset. If only the upstream restarts, its
 aligning beat is an early TLAST and gives one status_error event, and its
 null packet gives none.
 

@@ -178,3 +178,16 @@ runs/cgjd_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	DEF=$< PICTURE=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1 \
 	    flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	convert $(FLOW_DIR)/place.png -colors 16 PNG8:$@
+
+# ---------------------------------------------------------------
+# Placement gate
+# ---------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, an input without delay that is not
+# an asynchronous reset, an illegal placement, an unconnected supply, or
+# a constraint that names nothing (a timer warning while the SDC is read).
+.PHONY: gate
+gate: $(FLOW_DIR)/4_place.odb
+	$(call logged,$(ROUTER) flow/gate.tcl,4_gate)
+	@if grep -E '\[WARNING STA-' $(FLOW_DIR)/logs/4_gate.log; then echo "constraints named nothing, see above"; exit 1; fi
+	@grep -h '^GATE' $(FLOW_DIR)/logs/4_gate.log
