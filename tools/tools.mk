@@ -29,3 +29,6 @@ ROUTER = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) laypnr -exit -no_init -no_splas
 
 # Arguments: netlist, synthesis stages folder, work folder, RTL files
 PROVE = TOP=$(TOP) THREADS=$(THREADS) tools/eqcheck.sh
+
+# The router's warning when a constraint names no object
+ROUTER_SDC_WARNING = \[WARNING STA-
