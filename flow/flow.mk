@@ -189,5 +189,5 @@ runs/cgjd_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 .PHONY: gate
 gate: $(FLOW_DIR)/4_place.odb
 	$(call logged,$(ROUTER) flow/gate.tcl,4_gate)
-	@if grep -E '\[WARNING STA-' $(FLOW_DIR)/logs/4_gate.log; then echo "constraints named nothing, see above"; exit 1; fi
+	@if grep -E '$(ROUTER_SDC_WARNING)' $(FLOW_DIR)/logs/4_gate.log; then echo "constraints named nothing, see above"; exit 1; fi
 	@grep -h '^GATE' $(FLOW_DIR)/logs/4_gate.log

@@ -22,14 +22,14 @@ first stages. The gate accepts exactly those two.
 ================
 
 The gate was run on the placement of commit 152c2b1 with two faults
-planted in a scratch copy of the constraints, and refused both. Each line
-below is from the gate's own output.
+planted in a scratch copy of the constraints, and refused both. The
+first line below is from the gate's own output.
 
 =============================================  ==================================================
 Fault                                          Gate output
 =============================================  ==================================================
 m_sym_tdata misspelt in the output budget      GATE FAIL unconstrained endpoint: m_sym_tdata[17]
-set_load on a port that does not exist         [WARNING STA-0366] port 'no_such_port' not found.
+set_load on a port that does not exist         timer warning that the port was not found
 =============================================  ==================================================
 
 On the clean constraints the gate passes (GATE PASS), and the early

@@ -93,19 +93,19 @@ estimate. The 72,185 logic cells stay under the sign-off ceiling of 99,000
 4 Messages for the RTL
 ======================
 
-Synthesis finished without errors. The messages that concern the RTL are
-listed below.
+Synthesis finished without errors. Its messages that concern the RTL are
+listed below, and their text is kept with the tools (*Tools of the cgjd
+flow*).
 
-- SV-265 on ``chip_fifo.sv``, ``chip_packer.sv`` and ``sync_cell.sv``:
-  registers of one clock meet in the asynchronous clear of registers of
-  the same clock, so a clear can pulse.
-- SV-222 on ``sequencer.sv`` (track_block and track_parity read inside a
-  function) and SV-003 on ``vector_update.sv`` (sigma_stage used ahead of
-  its declaration).
-- FLOW-045: four nets drive many register pins, such as the one to
+- In ``chip_fifo.sv``, ``chip_packer.sv`` and ``sync_cell.sv``, registers
+  of one clock meet in the asynchronous clear of registers of the same
+  clock, so a clear can pulse. This is intended for the far-side resets,
+  whose recovery and removal are timed.
+- In ``sequencer.sv`` two signals are read inside a function, and in
+  ``vector_update.sv`` one signal is used ahead of its declaration.
+- Four nets drive many register pins, such as the one to
   ``chprod_wmask[100]`` (32 pins). Their buffers are left to layout.
 
-Two warnings are the flow's own and change nothing. Synthesis does not
-read the load limit that the SDC puts on the SRAM read-data pins, and the
-filter that keeps the clock gates warns that it could also match
-registers (both SDC-002). All 172 gates were kept.
+Synthesis does not read the load limit that the SDC puts on the SRAM
+read-data pins, and the filter that keeps the clock gates could also
+match registers. Neither changes the netlist, and all 172 gates were kept.
