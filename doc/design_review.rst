@@ -136,3 +136,57 @@ that covers the finding, and says where that is still open.
      - Testbench reset runs at the minimum lengths in each cycle of a
        crossing transfer. Crossings check of the sign-off (open until the
        first routed sign-off run).
+
+2 Findings from the trial netlist
+=================================
+
+The trial netlist showed the following faults of the plan. Each changed
+the design as stated. They have not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - serious
+     - Vector and scalar exponents of 8 bits overflow with the largest
+       sigma^2: E_q reaches 141 and alpha's exponent -144.
+     - 10-bit exponents everywhere.
+     - Testbench run ``corners`` (largest sigma^2), bit-exact against the
+       model.
+   * - DR-16
+     - serious
+     - Output shifts bounded only by ORs of magnitudes are 5 to 7 bits too
+       cautious, which gives about -25 dB at 16 codes against the -40 dB
+       target.
+     - The ingress records, for each rank, the sum of its tap weights, and
+       the initial and adjoint passes are bounded by the largest such sum.
+     - Model comparison with double-precision CG for every case (worst
+       field -42.2 dB, workload), *Verification*.
+   * - DR-17
+     - serious
+     - The block is 74,245 cells against the planned 33,000, so the plan's
+       outline of 3,550 x 790 um cannot hold it at 54%.
+     - LANES stays at 4. The planned size is corrected to the measured
+       count and the outline is derived from it (4,085 x 911 um core).
+     - *Synthesis of the complete RTL*, *Floorplan and placement*.
+   * - DR-18
+     - minor
+     - The kit's 256x48 and 256x64 views give A_DOUT a load limit of
+       6.4e-14 pF, so repair cannot meet it and leaves 576 misses.
+     - The flow reads copies with 0.064 pF, the SDC holds the pins to
+       0.064 pF, and the sign-off configuration lists them with the
+       reason.
+     - *SRAM read-data load limit* (576 misses before, none after).
+   * - DR-19
+     - minor
+     - The turnaround is 35 cycles at LANES = 4 and 36 at LANES = 5 or 6,
+       so one more cycle in the step-size unit misses the 36-cycle limit.
+     - None needed at LANES = 4. Any change of the step-size unit or of
+       the exponent choice after alpha must keep its cycle count.
+     - Testbench figure ``turnaround_cycles`` in the workload run.

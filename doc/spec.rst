@@ -159,7 +159,18 @@ LANES      Pass    Iteration (limit 12,000)    Field     Six fields
 =========  ======  ==========================  ========  ==============
 
 Three lanes miss the subframe. LANES is set from the first synthesis to
-the value nearest the planned size that meets the subframe (section 8).
+the value nearest the planned size that meets the subframe. Four lanes
+already give 74,245 cells (*Synthesis of the complete RTL*), more than
+twice the planned 33,000, and every added lane adds about 6,800, so LANES
+is 4. The measured cycle counts are those of *Schedule*: an iteration of
+11,684 cycles and six fields in 603,633 cycles.
+
+The planned size is corrected to the measured count, about 74,000 cells
+with LANES = 4. The lanes come to 27,169 cells against 13,000, and the
+inner-product, vector update and sequencer units to 36,069 against 10,000,
+mostly in the exponent choice and aligned-add arithmetic of *Arithmetic*
+that the first estimate did not size. No function was cut or added to
+reach a size.
 
 3.2 Turnaround
 --------------
@@ -323,8 +334,27 @@ north-west corner.
 7.4 Derivation
 --------------
 
-The outline is set from the synthesized cell area with scan flops at
-RTL freeze. The trial figures are in *Runs*.
+The outline is set from the synthesized cell area with every flop counted
+at its scan twin's area, held at 54% utilization, plus the macros and the
+part of their keep-outs inside the core, at an aspect of about 4.5:1. The
+trial netlist gives the figures in the following table (*Floorplan and
+placement*). They are fixed at RTL freeze, which has not been declared.
+
+=========================================  ===================
+Quantity                                   Trial value
+=========================================  ===================
+Cell area with scan flops                  1,309,189 um2
+Cell area over 0.54                        2,424,425 um2
+Macro area, 14 SRAMs                       1,040,437 um2
+Keep-out area inside the core              243,234 um2
+Core                                       4,085.28 x 910.98 um
+Die                                        4,094.88 x 918.54 um
+Row M lower edge above the core's south    544.32 um
+Lane strip, north strip heights            384.05 um, 100.59 um
+=========================================  ===================
+
+Row M's height shares the space between the rows in proportion to the two
+strips' cell areas (79.2% in the lane strip).
 
 8 Sign-off names and targets
 ============================
