@@ -262,7 +262,8 @@ The runs are listed in the following table.
    ===========  ========  ========================================================================
    workload     workload  six fields offered at once and checked, then the 665,000-cycle
                           subframe window is waited out, then any further fields of the case
-   quarter      quarter   the same with four active codes
+   quarter      quarter   the same with four active codes, ending after the sixth field
+                          instead of waiting out the window, to keep the runs short
    idle         none      20,000 cycles after reset and alignment without traffic. Every
                           cycle, m_sym_tvalid, status_busy and status_error are low and both
                           TREADY are high, since nothing is held
@@ -343,10 +344,10 @@ the field's last symbol.
    workload_start_ns          workload  time of the first chip beat, the start of the power window
    workload_end_ns            workload  start plus 665,000 clk_core periods, the end of the window
    workload_symbols_end_ns    workload  time of the last symbol of field 5
-   quarter_subframe_cycles,   quarter   as for the workload
-   quarter_start_ns,
-   quarter_end_ns,
-   quarter_symbols_end_ns
+   quarter_subframe_cycles,   quarter   as for the workload, except that quarter_end_ns is the
+   quarter_start_ns,                    time of the last symbol of field 5. Quarter-load power is
+   quarter_end_ns,                      this window's energy plus idle power for the rest of the
+   quarter_symbols_end_ns               665,000-cycle subframe
    idle_start_ns,             idle      the idle window, 100 cycles after alignment
    idle_end_ns
    masks_fieldN_cycles        masks     busy time of field N
@@ -354,9 +355,10 @@ the field's last symbol.
 
 The iteration figure is an average over the iterations of a field, and
 assumes that the fields compared differ in nothing but their iterations.
-The pass lengths are those of section 3.1 of the specification, for
-LANES = 4, the RTL's default, which the testbench cannot read. They leave
-the pipeline fill of each pass in the turnaround figure.
+The pass lengths are the formulas of *Schedule*, section 4.1, for 16
+codes and LANES = 4, the RTL's default, which the testbench cannot read.
+The turnaround figure is therefore exact only while the RTL keeps those
+pass lengths, which the schedule document states as measured.
 
 3.8 Limits
 ----------
@@ -364,7 +366,7 @@ the pipeline fill of each pass in the turnaround figure.
 The following are not checked:
 
 - m_sym_tdata, m_sym_tuser and m_sym_tlast while m_sym_tvalid is low,
-  which the interface leaves undefined;
+  which the interface now defines as holding the last symbol;
 - scan_out, and operation with test_mode or scan_en high;
 - the latency of a status_error pulse after its cause, and two errors
   falling in the same cycle, which the cases do not force;
