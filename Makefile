@@ -23,7 +23,7 @@ SIGNOFF = signoff run signoff/cgjd.toml -j $(THREADS)
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
