@@ -729,8 +729,8 @@ module sequencer #(
   end
 
   // Cache half of a block: alternates over every block of the field
-  function automatic logic block_parity(input int track);
-    return track_parity[track] ^ track_block[track][0];
+  function automatic logic block_parity(input logic parity, input logic [3:0] block);
+    return parity ^ block[0];
   endfunction
 
   // ---------------------------------------------------------------
@@ -846,7 +846,7 @@ module sequencer #(
 
   assign bus_mac          = track_active[BUS] && track_cycle[BUS] < codes;
   assign bus_adjoint_kind = track_kind[BUS] != FORWARD;
-  assign bus_rank_entry   = cache_halves ? {block_parity(BUS), track_cycle[BUS][2:0]} : track_cycle[BUS][3:0];
+  assign bus_rank_entry   = cache_halves ? {block_parity(track_parity[BUS], track_block[BUS]), track_cycle[BUS][2:0]} : track_cycle[BUS][3:0];
 
   logic forward_presenting;
 
@@ -901,13 +901,19 @@ module sequencer #(
       word_request = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_used[WORD][lane] && lane_word[WORD][lane] == index) begin
-          chip                            = 9'(track_step[WORD]) * 9'd16 + 9'(lane_tap[WORD][lane]);
-          first_visit                     = lane_tap[WORD][lane] < 5'd16 || chip >= 9'd352;
-          word_address                    = chip[8:1];
-          word_antenna                    = lane_antenna[WORD][lane];
-          word_half_map[chip[0]]          = 1'b1;
-          word_lane_map[3 * chip[0] +: 3] = 3'(lane);
-          word_old_map[chip[0]]           = !first_visit;
+          chip                   = 9'(track_step[WORD]) * 9'd16 + 9'(lane_tap[WORD][lane]);
+          first_visit            = lane_tap[WORD][lane] < 5'd16 || chip >= 9'd352;
+          word_address           = chip[8:1];
+          word_antenna           = lane_antenna[WORD][lane];
+          word_half_map[chip[0]] = 1'b1;
+          word_old_map[chip[0]]  = !first_visit;
+
+          // Constant selects, as for the chip-product addresses
+          if (chip[0]) begin
+            word_lane_map[5:3] = 3'(lane);
+          end else begin
+            word_lane_map[2:0] = 3'(lane);
+          end
           if (!first_visit) begin
             word_read_needed = 1'b1;
           end
@@ -996,7 +1002,7 @@ module sequencer #(
             reload_parity[bank] <= 1'b0;
           end else begin
             reload_block[bank]  <= track_block[LEAD] == 4'(BLOCKS - 1) ? 4'd0 : track_block[LEAD] + 4'd1;
-            reload_parity[bank] <= !block_parity(LEAD);
+            reload_parity[bank] <= !block_parity(track_parity[LEAD], track_block[LEAD]);
           end
         end
       end
@@ -1737,19 +1743,25 @@ module sequencer #(
       chprod_men   <= '0;
       chprod_wen   <= '0;
       chprod_wmask <= '0;
-      if (chip_request && !chip_rx) begin
-        chprod_men[chip_macro]           <= 1'b1;
-        chprod_addr[8 * chip_macro +: 8] <= chip_word;
-      end
-      if (word_request && word_read_needed) begin
-        chprod_men[word_antenna]           <= 1'b1;
-        chprod_addr[8 * word_antenna +: 8] <= word_address;
-      end
-      if (word_command[2][0]) begin
-        chprod_men[word_command[2][2]]              <= 1'b1;
-        chprod_wen[word_command[2][2]]              <= 1'b1;
-        chprod_addr[8 * word_command[2][2] +: 8]    <= word_command_address[2];
-        chprod_wmask[64 * word_command[2][2] +: 64] <= {{32{word_command_map[2][3]}}, {32{word_command_map[2][2]}}};
+
+      // Fields are written through constant selects per macro. A netlist
+      // writes a part-select at a signal offset as a select with a negative
+      // base, which Verilator wraps instead of reading as x.
+      for (int macro = 0; macro < 2; macro++) begin
+        if (chip_request && !chip_rx && chip_macro == 1'(macro)) begin
+          chprod_men[macro]           <= 1'b1;
+          chprod_addr[8 * macro +: 8] <= chip_word;
+        end
+        if (word_request && word_read_needed && word_antenna == 1'(macro)) begin
+          chprod_men[macro]           <= 1'b1;
+          chprod_addr[8 * macro +: 8] <= word_address;
+        end
+        if (word_command[2][0] && word_command[2][2] == 1'(macro)) begin
+          chprod_men[macro]              <= 1'b1;
+          chprod_wen[macro]              <= 1'b1;
+          chprod_addr[8 * macro +: 8]    <= word_command_address[2];
+          chprod_wmask[64 * macro +: 64] <= {{32{word_command_map[2][3]}}, {32{word_command_map[2][2]}}};
+        end
       end
 
       // Received chips

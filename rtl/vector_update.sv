@@ -350,6 +350,11 @@ module vector_update #(
   logic [3:0] stage_code  [5];
   logic       stage_last  [5];
 
+  // The sigma^2 p products of the adjoint pass's last block use both lanes'
+  // multipliers, low symbol in lane A and high symbol in lane B, and leave
+  // after the product stage.
+  logic sigma_stage;
+
   clock_gate u_control_gate (
     .clk         (clk),
     .enable      (engine_start || second_pending || capture_pending || engine_sigma || sigma_stage || (|stage_valid)),
@@ -472,11 +477,6 @@ module vector_update #(
   logic [31:0]        low_a;
   logic [31:0]        low_b;
   logic               engine_clock;
-
-  // The sigma^2 p products of the adjoint pass's last block use both lanes'
-  // multipliers, low symbol in lane A and high symbol in lane B, and leave
-  // after the product stage.
-  logic sigma_stage;
 
   assign scalar_a = engine_sigma ? sigma_mantissa : issue_mode == FUSED ? beta_mantissa : alpha_mantissa;
   assign scalar_b = engine_sigma ? sigma_mantissa : alpha_mantissa;
