@@ -24,6 +24,15 @@ ROUTER_VERSION := $(shell laypnr -version 2>/dev/null)
 ROUTER = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # ---------------------------------------------------------------
+# Netlist simulation
+# ---------------------------------------------------------------
+
+# Four-state, from X, with the kit's cell models and no specify paths.
+# The caller fills in {files} (a file list) and {top}.
+NETLIST_SIMULATE = poppy sim -nospecify --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps \
+                   -f {files} --top {top}
+
+# ---------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------
 
