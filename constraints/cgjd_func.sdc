@@ -33,6 +33,11 @@ source constraints/cgjd_interface.sdc
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_chip] -to [get_clocks clk_core]
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_chip]
 
-# Hold between the two clocks has no meaning, for the same reason.
-set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_chip]
+# Hold between the two clocks has no meaning, for the same reason. The
+# layout flow keeps it: in shift mode both ports carry one clock, and
+# the chip-to-core paths must then meet hold against the later clk_core
+# tree. Their nearest edges here are the coincident ones, as in shift.
+if {![info exists ::scan_free]} {
+    set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_chip]
+}

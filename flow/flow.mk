@@ -119,6 +119,146 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.sum
 $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb
 	@test -f $@
 
+# ---------------------------------------------------------------
+# Scan stitching
+# ---------------------------------------------------------------
+
+.PHONY: stitch
+stitch: $(FLOW_DIR)/5_stitch.odb
+
+$(FLOW_DIR)/stitch.sum: FORCE | $(FLOW_DIR)/4_place.odb
+	@$(call stamp,$(FLOW_DIR)/4_place.odb $(VIEWS) flow/setup.tcl flow/reports.tcl flow/scan_stitch.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/stitch.sum
+	$(call logged,$(ROUTER) flow/scan_stitch.tcl,5_stitch)
+
+$(FLOW_DIR)/5_stitch.def $(FLOW_DIR)/5_stitch.v: $(FLOW_DIR)/5_stitch.odb
+	@test -f $@
+
+# ---------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------
+
+.PHONY: cts
+cts: $(FLOW_DIR)/6_cts.odb
+
+$(FLOW_DIR)/cts.sum: FORCE | $(FLOW_DIR)/5_stitch.odb
+	@$(call stamp,$(FLOW_DIR)/5_stitch.odb $(VIEWS) flow/setup.tcl flow/reports.tcl flow/cts.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call logged,$(ROUTER) flow/cts.tcl,6_cts)
+
+$(FLOW_DIR)/6_cts.def $(FLOW_DIR)/6_cts.v: $(FLOW_DIR)/6_cts.odb
+	@test -f $@
+
+# ---------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------
+
+.PHONY: groute
+groute: $(FLOW_DIR)/7_groute.odb
+
+$(FLOW_DIR)/groute.sum: FORCE | $(FLOW_DIR)/6_cts.odb
+	@$(call stamp,$(FLOW_DIR)/6_cts.odb $(VIEWS) flow/setup.tcl flow/reports.tcl flow/global_route.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/groute.sum
+	$(call logged,$(ROUTER) flow/global_route.tcl,7_groute)
+
+# Detailed routing starts only from a global route without overflow
+# on edges that lack free tracks, and with setup nearly met (0.1 ns).
+.PHONY: groute-check
+groute-check: $(FLOW_DIR)/7_groute.odb
+	@line=$$(grep 'GRT-9010\|GRT-9038' $(FLOW_DIR)/logs/7_groute.log | tail -1); echo "$$line"; \
+	case "$$line" in *"all have free tracks"*|*"Overflow: 0 tracks"*) ;; *) echo "global route overflows"; exit 1;; esac
+	@awk '$$1 == "setup" && $$3 == "slow" { print; if ($$4 < -0.1) { print "setup missed at global route"; exit 1 } }' \
+	    $(FLOW_DIR)/reports/groute_summary.rpt
+
+# ---------------------------------------------------------------
+# Detailed route and final views
+# ---------------------------------------------------------------
+
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export RCX_RULES
+
+.PHONY: route eco final
+route: $(FLOW_DIR)/8_route.odb
+eco:   $(FLOW_DIR)/9_eco.odb
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/route.sum: FORCE | $(FLOW_DIR)/7_groute.odb
+	@$(call stamp,$(FLOW_DIR)/7_groute.odb $(VIEWS) $(RCX_RULES) flow/setup.tcl flow/reports.tcl flow/route.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/route.sum
+	@$(MAKE) --no-print-directory groute-check
+	$(call logged,$(ROUTER) flow/route.tcl,8_route)
+
+$(FLOW_DIR)/eco.sum: FORCE | $(FLOW_DIR)/8_route.odb
+	@$(call stamp,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.spef $(VIEWS) flow/setup.tcl flow/reports.tcl flow/eco.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/eco.sum
+	$(call logged,$(ROUTER) flow/eco.tcl,9_eco)
+
+$(FLOW_DIR)/final.sum: FORCE | $(FLOW_DIR)/9_eco.odb
+	@$(call stamp,$(FLOW_DIR)/9_eco.odb $(VIEWS) $(RCX_RULES) flow/setup.tcl flow/reports.tcl flow/final.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	$(call logged,$(ROUTER) flow/final.tcl,10_final)
+
+$(FLOW_DIR)/8_route.spef: $(FLOW_DIR)/8_route.odb
+	@test -f $@
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+	@test -f $@
+
+# ---------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------
+
+# The routed DEF, with the kit's cell layouts and the SRAMs' own
+CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach cell,$(SRAM_CELLS),$(call macro_view,gds/$(cell).gds))
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/def_to_gds.py $(CELL_GDS) $(MACRO_GDS)
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $< --top $(TOP) --out $@ --map $(LAYER_MAP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) \
+	    > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# ---------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------
+
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SCAN_MODELS  := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(foreach cell,$(SRAM_CELLS),$(SRAM_VERILOG)/$(cell).v)
+SCAN_ORDER   := $(FLOW_DIR)/reports/scan_order.rpt
+
+scan_shift = python3 scripts/scan_shift.py --netlist $(1) --order $(SCAN_ORDER) --work $(2) \
+             $(addprefix --model ,$(SCAN_MODELS)) --simulate '$(NETLIST_SIMULATE)'
+
+# The stitched netlist, the final one, and a stitched copy with chain 3
+# cut in its middle, which must fail on that chain alone.
+.PHONY: scan-shift scan-shift-final scan-shift-bad
+scan-shift: $(FLOW_DIR)/5_stitch.v
+	$(call scan_shift,$<,$(FLOW_DIR)/scan_shift/stitch)
+
+scan-shift-final: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_stitch.v
+	$(call scan_shift,$<,$(FLOW_DIR)/scan_shift/final)
+
+scan-shift-bad: $(FLOW_DIR)/5_stitch.v
+	@if $(call scan_shift,$<,$(FLOW_DIR)/scan_shift/bad) --break-chain 3 > $(FLOW_DIR)/scan_shift_bad.txt; then \
+	    cat $(FLOW_DIR)/scan_shift_bad.txt; echo "the shift passed a cut chain"; exit 1; \
+	fi
+	@grep -q '^SCAN chain 3 FAIL' $(FLOW_DIR)/scan_shift_bad.txt || { cat $(FLOW_DIR)/scan_shift_bad.txt; echo "chain 3 not refused"; exit 1; }
+	@test $$(grep -c '^SCAN chain [0-9] pass' $(FLOW_DIR)/scan_shift_bad.txt) -eq 7 || { cat $(FLOW_DIR)/scan_shift_bad.txt; echo "other chains failed too"; exit 1; }
+	@echo "the shift refused chain 3, cut in its middle, and passed the other seven"
+
 # A global route of the placement, for its overflow; the routes are not kept.
 .PHONY: congestion
 congestion: $(FLOW_DIR)/reports/congestion.rpt
@@ -170,14 +310,20 @@ check-floorplan-bad:
 # Picture
 # ---------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture picture-route
 picture: runs/cgjd_place.png
+picture-route: runs/cgjd_route.png
 
 # The picture is generated, and kept in runs/ with a 16-colour palette.
 runs/cgjd_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	DEF=$< PICTURE=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1 \
 	    flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	convert $(FLOW_DIR)/place.png -colors 16 PNG8:$@
+
+runs/cgjd_route.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	DEF=$< PICTURE=$(FLOW_DIR)/route.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 1 \
+	    flow/picture.tcl > $(FLOW_DIR)/logs/picture_route.log 2>&1 || { tail -25 $(FLOW_DIR)/logs/picture_route.log; exit 1; }
+	convert $(FLOW_DIR)/route.png -resize 1600x -colors 16 PNG8:$@
 
 # ---------------------------------------------------------------
 # Placement gate

@@ -4,3 +4,11 @@ place_read_banks/after,placement,0.129,0.000,-0.642,not run,not run,2578861,earl
 place_sram_limit/after,placement,-0.746,-0.746,-0.652,466,not run,2574666,earlier RTL; mended SRAM load limit in the flow's views
 synth_full_rtl,synthesis,-0.77,not run,not run,not run,not run,2186345,slack by the synthesis estimate of the layout
 floorplan_outline,placement,0.348,0.000,-0.646,97,not run,2423376,hold misses are SRAM inputs only; ideal clocks
+scan_stitch,stitch,-0.158,-0.158,-0.656,not run,not run,2431975,ideal clocks; 8 chains of 1367 to 1425 flops with 2 lockup latches
+cts_trunk/first,clock tree,not run,not run,not run,not run,not run,not taken,trees built net by net; clk_core registers 1.89 to 3.48 ns (slow) before repair
+cts_trunk/held,clock tree,0.548,0.000,0.100,not run,not run,2482841,held trunk with balanced local trees; 597 hold cells; placement estimates
+groute_overflow/first,global route,0.237,0.000,0.100,532,not run,2510449,TopMetal1 reserve 0.15; 223 tracks over on TopMetal1
+groute_overflow/topmetal1,global route,0.217,0.000,0.100,30,not run,2508508,no TopMetal1 reserve
+groute_overflow/rounds,global route,0.113,0.000,0.100,14,not run,2499053,router given its full count of rounds
+route_final,final,0.719,0.000,0.096,18,0,2505109,nominal extracted wires; the overflow is at global route on edges with free tracks; 1501 hold cells
+route_final/signoff,final,0.566,not run,0.080,18,not run,2505109,signoff slack electrical and clocks pass; slack and hold are sign-off's worst over modes and corners

@@ -6,10 +6,14 @@ include = "signoff/cgjd.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout folder can be named on the command line (-D layout=...)
+[vars]
+layout = "flow"
+
 [files]
 synth = "build/synth/cgjd.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/$layout/final.def"
+gds   = "build/$layout/final.gds"
 
 # ---------------------------------------------------------------
 # Modes

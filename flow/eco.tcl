@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------
+# eco.tcl: hold closure on extracted wires, then fill
+# ---------------------------------------------------------------
+
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/8_route.odb
+
+source flow/setup.tcl
+source flow/reports.tcl
+
+set reports $flow_dir/reports
+set block   [ord::get_db_block]
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc constraints/cgjd_func.sdc
+set_propagated_clock [all_clocks]
+
+read_spef $flow_dir/8_route.spef
+
+# ---------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------
+
+# Hold is repaired once more on the extracted wires, with 0.05 ns in
+# hand, since the margin taken at global route rests on estimates.
+set hold_margin 0.05
+
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Nets of new or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+set eco_cells [expr {[llength [$block getInsts]] - [dict size $places]}]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+
+set channel [open $reports/eco_summary.rpt w]
+puts $channel "hold cells added            [format %8d $eco_cells]"
+puts $channel "nets routed again           [format %8d [dict size $touched]]"
+close $channel
+
+# ---------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db  $flow_dir/9_eco.odb
+write_def $flow_dir/9_eco.def
