@@ -158,6 +158,41 @@ foreach chain $chains {
 }
 set chains $ordered
 
+# A synchronizer's first stage must feed its second stage and nothing
+# else, so the second stage is moved to follow it in the chain.
+set partners [dict create]
+foreach chain $chains {
+    foreach flop $chain {
+        set name [[lindex $flop 0] getName]
+        if {[string match *u_sync.first_stage* $name]} {
+            dict set partners [string map {u_sync.first_stage u_sync.q} $name] $name
+        }
+    }
+}
+set moved [dict create]
+foreach chain $chains {
+    foreach flop $chain {
+        set name [[lindex $flop 0] getName]
+        if {[dict exists $partners $name]} {
+            dict set moved [dict get $partners $name] $flop
+        }
+    }
+}
+set ordered {}
+foreach chain $chains {
+    set rebuilt {}
+    foreach flop $chain {
+        set name [[lindex $flop 0] getName]
+        if {[dict exists $partners $name]} continue
+        lappend rebuilt $flop
+        if {[dict exists $moved $name]} {
+            lappend rebuilt [dict get $moved $name]
+        }
+    }
+    lappend ordered $rebuilt
+}
+set chains $ordered
+
 set lengths {}
 foreach chain $chains { lappend lengths [llength $chain] }
 set shortest [tcl::mathfunc::min {*}$lengths]

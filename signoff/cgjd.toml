@@ -93,6 +93,51 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_chip_fifo.read_gray", "u_ingress.u_chip_fifo.write_gray"]
+reason = "Gray-coded pointers of the chip-rate FIFO, two stages of sync_cell each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_chip_fifo.entries[*].stored"]
+to     = ["u_ingress.u_chip_fifo.beat_data", "u_ingress.u_chip_fifo.beat_last"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_ingress.u_core_reset.u_sync.first_stage", "u_ingress.u_core_reset.u_sync.q", "u_ingress.u_core_far_reset.u_sync.first_stage"]
+reason = "core reset into its own synchronizer and the chip-side synchronizer of both edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_chip_n"]
+to     = ["u_ingress.u_chip_reset.u_sync.first_stage", "u_ingress.u_chip_reset.u_sync.q", "u_ingress.u_chip_far_reset.u_sync.first_stage"]
+reason = "chip reset into its own synchronizer and the core-side synchronizer of both edges"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_chip_n"]
+to     = ["u_ingress.u_chip_fifo.s_chip_tready"]
+reason = "either reset clears s_chip_tready at once, as the specification requires; its D input stays 0 until both synchronized resets have released"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
 
@@ -106,6 +151,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # Power
 # ---------------------------------------------------------------
 
+# The window is the 5 ms subframe of six fields; the workload run's
+# seventh field, after it, serves only the iteration figure.
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
