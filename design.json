@@ -63,6 +63,7 @@
       "+test=idle",
       "+test=masks",
       "+test=corners",
+      "+test=early",
       "+test=errors",
       "+test=stalls +seed=7",
       "+test=reset_core",

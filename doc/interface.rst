@@ -268,8 +268,10 @@ While a reset is asserted, and until both domains have left reset,
 s_chip_tready is low. It falls at once when either reset is asserted.
 s_resp_tready and m_sym_tvalid are low while the core is in reset, and
 s_resp_tready rises no earlier than the second clk_core edge after
-rst_core_n is released, and s_chip_tready no earlier than the second
-clk_chip edge after the later of the two releases. A transfer in the first cycle in which TREADY is
+rst_core_n is released. s_chip_tready rises no earlier than the fourth
+clk_chip edge after the later of the two releases, because the chip side
+of the FIFO leaves either reset through a two-stage synchronizer of its
+own. A transfer in the first cycle in which TREADY is
 high is taken normally.
 
 After either reset the chip stream is dropped up to and including the next

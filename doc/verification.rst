@@ -242,9 +242,23 @@ no check failed.
    release, s_resp_tready at the first two clk_core edges
    no unknown value on TREADY, TVALID or status outputs after       every clock edge
    reset, nor on m_sym_tdata, TUSER and TLAST while m_sym_tvalid
+   m_sym_tdata, TUSER and TLAST equal to the last accepted symbol   every clk_core edge outside a core reset
+   while m_sym_tvalid is low, and zero from a core reset until the
+   first symbol after it
+   first symbol of a field at the cycle that *Schedule*, section    every field
+   4.2, gives for its iterations, counted from the rise of
+   status_busy
    every expected field out, none partly out, and status_busy and   end of the run
    m_sym_tvalid low
    ===============================================================  ==========================================
+
+The first-symbol check takes the iteration count from the case. A field
+that runs to its cap must match the schedule's formula exactly. A field
+that ends early must come out at or after the time for its iterations and
+before the time for one iteration more, because a field that ends on
+rho = 0 takes part of a residual pass more, which the schedule does not
+give. The check therefore catches a field that runs more or fewer
+iterations than the model.
 
 The testbench also checks the source rules on its own two input streams.
 Each run has a watchdog on simulation time, which fails the run with the
@@ -269,6 +283,7 @@ The runs are listed in the following table.
                           TREADY are high, since nothing is held
    masks        masks     every field streamed and checked, busy cycles printed per field
    corners      corners   every field streamed and checked, fields back to back
+   early        early     both fields streamed and checked (section 3.7)
    errors       errors    every field streamed, good fields checked, status_error pulses
                           counted against the case
    stalls       repeat    30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
@@ -322,7 +337,35 @@ A field made of two transfers would show as a framing error, which fails
 the run because no reset run allows a status_error pulse, or as symbols
 that differ from the case.
 
-3.7 Figures
+3.7 Early-end case
+------------------
+
+The case ``early`` holds two fields that end on delta <= 0 after one
+iteration while rho is nonzero, which random fields never do, because the
+exact delta is positive whenever rho is. Both are built from rounding
+ties, so that A^H e is exactly zero and the model's solution and the
+double-precision one are both zero. In the first field (codes 4 and 5,
+responses of opposite sign) every tap-block sum of the initial pass is
+exactly half an LSB of its shift, r rounds to 1 in both codes, their p
+cancel in every lane, and delta is exactly 0. In the second field (codes
+0 to 2) the same ties give r = 2 and 1, one lane sum is exactly half an
+LSB of the forward shift, and the rounding of q gives delta = -8192.
+
+Each field has cap 4 and output scale 63, so that any nonzero alpha would
+show in saturated symbols, and the extra iterations of a missed early end
+would show in the first-symbol check. The fields are written by
+``model/make_cases.py`` and checked by ``make model`` with the other
+cases.
+
+The new checks were run against mutated netlists of the sign-off's
+mutant check (RTL of commit 4a4d026). The run ``early`` failed when the
+step-size unit took a negative delta for a nonzero one (saturated symbols
+in the second field) and when the sequencer missed the early end (first
+symbol 15,901 cycles after the rise of status_busy instead of at most
+8,648). The held-symbol check failed in every run when m_sym_tdata lost
+its reset, and in ``reset_core`` also from a start of zeros.
+
+3.8 Figures
 -----------
 
 The runs print the figures of the following table. Cycles are clk_core
@@ -360,13 +403,18 @@ codes and LANES = 4, the RTL's default, which the testbench cannot read.
 The turnaround figure is therefore exact only while the RTL keeps those
 pass lengths, which the schedule document states as measured.
 
-3.8 Limits
+3.9 Limits
 ----------
 
 The following are not checked:
 
-- m_sym_tdata, m_sym_tuser and m_sym_tlast while m_sym_tvalid is low,
-  which the interface now defines as holding the last symbol;
+- the edge at which a TREADY rises after a release, beyond the lower
+  bound of *Interface*, section 7. In the reset runs s_chip_tready rises
+  at the fourth clk_chip edge after a release of rst_core_n and at the
+  sixth after a release of rst_chip_n, and a rise at the second edge
+  would pass;
+- the time to the first symbol of a field that ends on rho = 0, beyond
+  its iteration count;
 - scan_out, and operation with test_mode or scan_en high;
 - the latency of a status_error pulse after its cause, and two errors
   falling in the same cycle, which the cases do not force;

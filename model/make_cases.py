@@ -22,6 +22,7 @@ Cases (LANES = 4):
             cap 0, empty mask, unknown type, wrong length, early and late
             chip TLAST
   repeat    four identical fields
+  early     delta exactly zero and delta negative at iteration 1, rho nonzero
 """
 
 import argparse
@@ -176,8 +177,68 @@ def repeat(builder, rng):
         builder.add(data)
 
 
+def cancelling_field():
+    """delta = 0 with rho > 0: two codes on negated responses.
+
+    Each code's tap blocks 0 and 1 sum to +h and -h, h being half an LSB of
+    the initial shift (17), so r rounds to 1 in both codes although A^H e is
+    exactly zero. The two p' then cancel in every lane, u is zero, and so
+    are q and delta. The antenna 1 taps only raise resp_sum to set the shift.
+    """
+    response_i = np.zeros((2, 2, TAPS), np.int64)
+    response_q = np.zeros((2, 2, TAPS), np.int64)
+    response_i[0, 1, :] = 32767
+    response_q[0, 1, :] = 32767
+    response_i[0, 0, 0] = 64
+    response_i[0, 0, 4] = 64
+    response_i[1] = -response_i[0]
+    response_q[1] = -response_q[0]
+    chip_i = np.zeros((2, CHIPS), np.int64)
+    chip_q = np.zeros((2, CHIPS), np.int64)
+    chip_i[0, 0] = 1024
+    chip_i[0, 4] = -1024
+    return Field(mask=0x0030, cap=4, sigma_mantissa=0, sigma_exponent=0, scale=63,
+                 response_i=response_i, response_q=response_q,
+                 chip_i=chip_i, chip_q=chip_q)
+
+
+def negative_field():
+    """delta = -8192 with rho > 0, from rounding alone.
+
+    Symbol 1 of codes A and B gets r = 2 and 1 from tap-block sums of
+    +-2^15 and +-2^16 at an initial shift of 16, while A^H e is exactly
+    zero. In every lane but tap 15, 2 b_A + b_B is small enough that the
+    lane sum rounds to zero at the forward shift of 18. At tap 15 it is
+    exactly half an LSB and gives u = 1 in one chip. With q rounded at a
+    shift of 6, q_A = rnd(28) = 0 and q_B = rnd(-40) = -1. Code C only
+    raises resp_sum, on antenna 1 where every chip is zero.
+    """
+    taps_a = {0: -8, 1: -8, 4: -8, 5: -8, 8: 8, 9: 8, 12: 8, 13: 8, 15: 28}
+    taps_b = {0: 8, 1: 8, 4: 16, 5: 16, 8: -8, 9: -8, 12: -16, 13: -16, 15: -40}
+    response_i = np.zeros((3, 2, TAPS), np.int64)
+    response_q = np.zeros((3, 2, TAPS), np.int64)
+    for tap, value in taps_a.items():
+        response_i[0, 0, tap] = value
+    for tap, value in taps_b.items():
+        response_i[1, 0, tap] = value
+    response_i[2, 1, :] = 16383
+    response_q[2, 1, :] = 16383
+    chip_i = np.zeros((2, CHIPS), np.int64)
+    chip_q = np.zeros((2, CHIPS), np.int64)
+    for tap in (0, 1, 4, 5, 8, 9, 12, 13):
+        chip_i[0, 16 + tap] = -2048
+    return Field(mask=0x0007, cap=4, sigma_mantissa=0, sigma_exponent=0, scale=63,
+                 response_i=response_i, response_q=response_q,
+                 chip_i=chip_i, chip_q=chip_q)
+
+
+def early(builder, rng):
+    builder.add(cancelling_field())
+    builder.add(negative_field())
+
+
 CASES = [("workload", workload), ("quarter", quarter), ("masks", masks),
-         ("corners", corners), ("errors", errors), ("repeat", repeat)]
+         ("corners", corners), ("errors", errors), ("repeat", repeat), ("early", early)]
 
 
 def build(name, function, lanes):

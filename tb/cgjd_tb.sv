@@ -45,6 +45,44 @@ module cgjd_tb;
   localparam int FORWARD_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * STEP_CYCLES - STEP_CYCLES + 16 - 1 + 14;
   localparam int ADJOINT_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * STEP_CYCLES - STEP_CYCLES + 16 + 4;
   localparam int RESIDUAL_CYCLES = 44 * 8 + 16;
+  localparam int TREE_LEVELS     = LANES > 4 ? 3 : 2;
+
+  // Cycles from the take of a field to its first symbol for n active codes
+  // and the given iterations (Schedule, sections 2 and 4). A field that
+  // ends early on rho = 0 takes longer than this by part of a residual
+  // pass, which the schedule leaves open.
+  function automatic longint first_symbol_cycles(int codes, int iterations);
+    int half;
+    int reload;
+    int forward_step;
+    int adjoint_step;
+    int forward;
+    int adjoint;
+    int residual;
+    int initial_pass;
+    half   = (codes + 1) / 2;
+    reload = 0;
+    if (codes > 8) begin
+      reload = ((codes + 3) / 4 - 1) * (LANES - 4) + LANES + 2;
+      reload = reload + reload % 2;
+    end
+    forward_step = 2 * half;
+    if (2 * (LANES / 2) + 2 > forward_step)
+      forward_step = 2 * (LANES / 2) + 2;
+    if (reload > forward_step)
+      forward_step = reload;
+    adjoint_step = 2 * half;
+    if (2 * ((LANES + 1) / 2) > adjoint_step)
+      adjoint_step = 2 * ((LANES + 1) / 2);
+    if (reload > adjoint_step)
+      adjoint_step = reload;
+    forward      = 22 * TAP_BLOCKS * forward_step - forward_step + codes - 1 + 14;
+    adjoint      = 22 * TAP_BLOCKS * adjoint_step - adjoint_step + codes + 4;
+    residual     = 44 * half + (codes % 2 == 0 ? 16 : 15);
+    initial_pass = 22 * TAP_BLOCKS * adjoint_step - adjoint_step + codes + 24 + TREE_LEVELS;
+    return 17 + initial_pass + longint'(iterations - 1) * (forward + adjoint + 33 + TREE_LEVELS + residual)
+           + forward + adjoint + 44;
+  endfunction
 
   // ===============================================================
   // Run settings
@@ -531,6 +569,38 @@ module cgjd_tb;
   longint field_busy       [MAX_OUTPUTS];
   event   field_done_event;
 
+  // The first symbol shows the field's iteration count. status_busy rises
+  // one cycle after the take. A field that ran to its cap must match the
+  // schedule exactly, and one that ended early must come out before the
+  // time of one more iteration.
+  bit first_due = 1'b0;
+
+  function automatic void check_first_symbol();
+    int     field;
+    int     codes;
+    int     iterations;
+    longint actual;
+    longint low;
+    longint high;
+    if (pattern_mode)
+      field = output_case_field[0];
+    else if (out_field < output_fields)
+      field = output_case_field[out_field];
+    else
+      return;
+    codes      = $countones(field_mask(field));
+    iterations = field_iterations(field);
+    actual     = core_cycle - busy_rise;
+    low        = iterations == 0 ? 0 : first_symbol_cycles(codes, iterations) - 1;
+    high       = first_symbol_cycles(codes, iterations + 1) - 1;
+    if (iterations == int'(case_fields[field][19:16]))
+      high = low + 1;
+    if (actual < low || actual >= high)
+      fail($sformatf("first symbol of case field %0d (%0d codes, cap %0d, %0d iterations) %0d cycles after status_busy rose, expected %0s",
+                     field, codes, case_fields[field][19:16], iterations, actual,
+                     high == low + 1 ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high - 1)));
+  endfunction
+
   // The inputs of a field must all be in before status_busy rises for it
   function automatic void check_field_inputs();
     int field;
@@ -604,6 +674,7 @@ module cgjd_tb;
       if (status_busy === 1'b1 && !busy_high) begin
         busy_rise  = core_cycle;
         field_open = 1'b1;
+        first_due  = 1'b1;
         check_field_inputs();
       end
       busy_high = status_busy === 1'b1;
@@ -617,6 +688,11 @@ module cgjd_tb;
         error_pulses++;
         if (error_pulses > errors_allowed)
           fail($sformatf("status_error pulse %0d, %0d expected in this run", error_pulses, errors_allowed));
+      end
+
+      if (first_due && m_sym_tvalid === 1'b1) begin
+        first_due = 1'b0;
+        check_first_symbol();
       end
 
       if (m_sym_tvalid === 1'b1 && m_sym_tready)
@@ -633,6 +709,7 @@ module cgjd_tb;
     field_open    = 1'b0;
     busy_high     = 1'b0;
     busy_fall_due = 1'b0;
+    first_due     = 1'b0;
   end
 
   // ===============================================================
@@ -669,6 +746,22 @@ module cgjd_tb;
     .payload    ({m_sym_tlast, m_sym_tuser, m_sym_tdata}),
     .violations (sym_rule_violations)
   );
+
+  // While m_sym_tvalid is low, the symbol outputs hold the last symbol sent,
+  // or zero since the last core reset
+  logic [36:0] sym_held = '0;
+
+  always @(negedge rst_core_n)
+    sym_held = '0;
+
+  always @(posedge clk_core)
+    if (checks_on && rst_core_n) begin
+      if (m_sym_tvalid === 1'b0 && {m_sym_tlast, m_sym_tuser, m_sym_tdata} !== sym_held)
+        fail($sformatf("m_sym_tvalid low with data %h code %0d last %b, the held symbol is data %h code %0d last %b",
+                       m_sym_tdata, m_sym_tuser, m_sym_tlast, sym_held[31:0], sym_held[35:32], sym_held[36]));
+      if (m_sym_tvalid === 1'b1 && m_sym_tready)
+        sym_held = {m_sym_tlast, m_sym_tuser, m_sym_tdata};
+    end
 
   // Control outputs are never unknown once reset has acted
   always @(posedge clk_core)
@@ -709,7 +802,8 @@ module cgjd_tb;
     end
   end
 
-  // TREADY stays low at the first two edges after a release
+  // TREADY stays low at the first edges after a release: two of clk_core
+  // for s_resp_tready, three of clk_chip for s_chip_tready
   always @(posedge rst_core_n)
     for (int edge_count = 1; edge_count <= 2; edge_count++) begin
       @(posedge clk_core);
@@ -718,14 +812,14 @@ module cgjd_tb;
     end
 
   always @(posedge rst_core_n)
-    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(posedge clk_chip);
       if (checks_on && s_chip_tready !== 1'b0)
         fail($sformatf("s_chip_tready high at clk_chip edge %0d after rst_core_n was released", edge_count));
     end
 
   always @(posedge rst_chip_n)
-    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
       @(posedge clk_chip);
       if (checks_on && s_chip_tready !== 1'b0)
         fail($sformatf("s_chip_tready high at clk_chip edge %0d after rst_chip_n was released", edge_count));
@@ -1339,6 +1433,7 @@ module cgjd_tb;
       "masks":       begin case_name = "masks";    watchdog_ns = 5.0e6; end
       "corners":     begin case_name = "corners";  watchdog_ns = 8.0e6; end
       "errors":      begin case_name = "errors";   watchdog_ns = 5.0e6; end
+      "early":       begin case_name = "early";    watchdog_ns = 1.0e6; end
       "stalls":      begin case_name = "repeat";   watchdog_ns = 8.0e6; end
       "reset_core",
       "reset_chip",
@@ -1380,6 +1475,7 @@ module cgjd_tb;
       "idle":     run_idle();
       "masks":    run_stream("masks", 1'b1);
       "corners":  run_stream("corners", 1'b0);
+      "early":    run_stream("early", 1'b0);
       "errors": begin
         errors_allowed = errors_expected;
         run_stream("errors", 1'b0);
