@@ -12,3 +12,4 @@ groute_overflow/topmetal1,global route,0.217,0.000,0.100,30,not run,2508508,no T
 groute_overflow/rounds,global route,0.113,0.000,0.100,14,not run,2499053,router given its full count of rounds
 route_final,final,0.719,0.000,0.096,18,0,2505109,nominal extracted wires; the overflow is at global route on edges with free tracks; 1501 hold cells
 route_final/signoff,final,0.566,not run,0.080,18,not run,2505109,signoff slack electrical and clocks pass; slack and hold are sign-off's worst over modes and corners
+signoff_first,final,0.554,not run,0.070,18,not run,2505109,sign-off slack over func and shift at slow typical fast; ir 1.04%; lvs pass; drc not finished

@@ -72,6 +72,15 @@ output_ns = [0.0, 3.4]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# Scan ports: timed in both modes once the chains are stitched, against
+# the clock of each mode
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
 # The kit's 256x48 and 256x64 views state the read-data load limit as
 # 6.4e-14 pF, a unit slip for 0.064 pF (the 256x32 view and every delay
 # table end at 0.064 pF). The SDC holds these pins to 0.064 pF.

@@ -7,16 +7,18 @@ soft symbols. It is one flat block, `cgjd`, in IHP SG13G2 at 133 MHz, with
 four multiply-accumulate lanes and 14 SRAM macros. The chip carries three,
 one per carrier.
 
-![Placed trial netlist: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_place.png)
+![Routed layout: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
 
-**Status: not signed off.** The trial netlist is placed. Clock trees,
-scan stitching, routing and a whole sign-off run are open.
+**Status: not signed off.** The block is routed to GDS. The sign-off
+checks have been run by groups, not yet as one whole run, and the mutant
+check of DRC has not finished (see *First sign-off checks on the routed
+layout* in runs/).
 
 ## Targets and measured results
 
-The figures come from the runs named in the last column, on the RTL of
-commit 443a9d5 (testbench and synthesis) and the placement of commit
-152c2b1. Timing at placement has ideal clocks and no extracted wires.
+Each figure names the run that made it. Testbench figures come from the
+RTL of commit 4a4d026; layout figures from the routed layout of commit
+0ee80cc, except where the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,35 +26,39 @@ commit 443a9d5 (testbench and synthesis) and the placement of commit
 | Six fields of eight iterations | at most 665,000 cycles | 603,633 | testbench `workload` |
 | Turnaround | at most 36 cycles | 35 | testbench `workload`, *Schedule* |
 | Accuracy after 8 iterations | -40 dB against double-precision CG | -42.2 dB worst field | `make model` |
-| Core clock, slow corner | 7.518 ns | setup WNS +0.348 ns placed | `make place` |
-| Hold, slow and fast corners | no miss | -0.646 ns, SRAM inputs only, before the clock tree | `make place` |
-| Clock insertion delay | at most 3.0 ns | not measured, no clock tree yet | |
-| Flops behind clock gates | at least 90% | not measured, the project's script comes with the clock tree | |
-| Static IR drop | 1.6% at full-load power | not measured | |
-| Idle power | at most 15% of full load | not measured | |
-| Quarter-load power | at most 40% of full load | not measured | |
-| Size | planned 33,000 cells | 74,245 cells (size corrected, see *Specification* 3.1) | `make synth` |
-| Outline | 54% utilization, about 4.5:1 | 4,085 x 911 um core, 56.7% placed | `make place`, `make check-floorplan` |
+| Setup, every mode and corner | no miss at 7.518 ns | +0.554 ns | sign-off slack (sdc, constrained and exceptions pass) |
+| Hold, every mode and corner | no miss | +0.070 ns (fast) | sign-off slack |
+| Clock insertion delay | at most 3.0 ns | 2.21 to 2.61 ns to registers, slow corner; sign-off mean latency 2.354 ns | flow report `final_insertion.rpt`, sign-off clocks |
+| Static IR drop | 1.6% at full-load power | 1.04% (61.07 mW workload) | sign-off ir, before the scan chain reorder |
+| Flops behind clock gates | at least 90% | see runs/ (project script) | |
+| Idle power | at most 15% of full load | see runs/ (project script) | |
+| Quarter-load power | at most 40% of full load | see runs/ (project script) | |
+| Size | planned 33,000 cells | 74,781 synthesized, 89,108 placed (size corrected, *Specification* 3.1) | sign-off size, placement |
+| Outline | 54% utilization, about 4.5:1 | 4,092 x 911 um core, 67.2% placed with tree and repair | sign-off placement |
+| Router violations | none | 0 | sign-off routing |
+| LVS | clean | pass | sign-off lvs, layout of aa48ff3 |
+| DRC | clean | not finished | |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off mutants, commit edd8f6f |
+| Coverage | 90% lines and branches | 99.3% lines, 95.9% branches | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, arithmetic and schedule documents;
 the bit-accurate model and its cases; the full RTL at LANES = 4, which
-passes all eleven testbench runs bit-exactly in the sign-off's Verilator
-build and in the four-state simulator; synthesis; the floorplan, power
-grid, scan flop swap and placement, with the placement gate, the
-floorplan check and the early sign-off run passing; equivalence of the
-placed netlist with the RTL.
+passes all twelve testbench runs bit-exactly; coverage and mutants;
+synthesis; the floorplan, power grid, scan, clock tree and routing; the
+sign-off checks of timing, constraints, crossings, structure,
+equivalence, power, IR drop, placement, grid, routing, antennas and LVS,
+each in a run of its own.
 
-Open, each listed in `signoff/pending` where the sign-off command judges
-it:
+Open:
 
-- Mutants: the sign-off reads the RTL with another front end, and there
-  the testbench fails with no mutant on, so no mutant is judged yet.
-- Coverage is in CI from the start: 99.3% of lines and 95.9% of branches (sign-off coverage check, RTL of commit 443a9d5); RTL freeze is not declared.
-- Scan stitching, clock trees, routing, GDS and every check that needs
-  them (timing with parasitics, power, IR drop, DRC, LVS).
-- The size is more than twice the planned 33,000 cells.
+- DRC and the gate-level simulation have not completed, and no whole
+  sign-off run has been made.
+- The size is more than twice the planned 33,000 cells, and the RTL is
+  not frozen.
+- Global routing leaves 18 tracks of overflow on edges that the router
+  reports as having free tracks, and detailed routing then ends clean.
 
 ## Building and testing
 
