@@ -37,3 +37,4 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/own.mk
