@@ -30,9 +30,9 @@ RTL of commit 4a4d026; layout figures from the routed layout of commit
 | Hold, every mode and corner | no miss | +0.070 ns (fast) | sign-off slack |
 | Clock insertion delay | at most 3.0 ns | 2.21 to 2.61 ns to registers, slow corner; sign-off mean latency 2.354 ns | flow report `final_insertion.rpt`, sign-off clocks |
 | Static IR drop | 1.6% at full-load power | 1.04% (61.07 mW workload) | sign-off ir, before the scan chain reorder |
-| Flops behind clock gates | at least 90% | see runs/ (project script) | |
-| Idle power | at most 15% of full load | see runs/ (project script) | |
-| Quarter-load power | at most 40% of full load | see runs/ (project script) | |
+| Flops behind clock gates | at least 90% | 99.58% | `make clock-gating`, *Own checks* in runs/ |
+| Idle power | at most 15% of full load | 6.26% (3.89 of 62.09 mW) | `make power`, routed netlist before the scan reorder |
+| Quarter-load power | at most 40% of full load | 35.84% | `make power`, same netlist |
 | Size | planned 33,000 cells | 74,781 synthesized, 89,108 placed (size corrected, *Specification* 3.1) | sign-off size, placement |
 | Outline | 54% utilization, about 4.5:1 | 4,092 x 911 um core, 67.2% placed with tree and repair | sign-off placement |
 | Router violations | none | 0 | sign-off routing |
