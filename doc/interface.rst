@@ -41,6 +41,7 @@ s_chip_tdata      in     48     clk_chip      north  one chip of each antenna
 s_chip_tvalid     in     1      clk_chip      north
 s_chip_tready     out    1      clk_chip      north
 s_chip_tlast      in     1      clk_chip      north  last beat of a field
+s_chip_tuser      in     8      clk_chip      north  field number (section 5)
 s_resp_tdata      in     32     clk_core      north  packet words
 s_resp_tvalid     in     1      clk_core      north
 s_resp_tready     out    1      clk_core      north
@@ -81,7 +82,9 @@ Bits         Content
 ===========  =========================
 
 A field is exactly 367 beats (chips 0 to 366), and s_chip_tlast is high on
-the 367th beat and on no other.
+the 367th beat and on no other. s_chip_tuser carries the field's number
+(section 5) on every beat, and the block takes it from the beat with
+s_chip_tlast high.
 
 3.2 Framing errors
 ------------------
@@ -117,7 +120,8 @@ following table.
 Bits         Content
 ===========  ===============================================
 31:24        type: 0x00 null, 0x01 configuration, 0x02 responses
-23:12        ignored
+23:16        field number (configuration), ignored in other types
+15:12        ignored
 11:0         payload length in words, header not counted
 ===========  ===============================================
 
@@ -128,8 +132,8 @@ accepted and ignored, and serves to align the stream after a reset.
 ------------------------
 
 A configuration packet has a payload of two words, given in the following
-table. It applies to the next field of the chip stream that has no
-configuration yet.
+table. It applies to the field of the chip stream that carries the same
+field number (section 5).
 
 ======  ======  =================================================
 Word    Bits    Content
@@ -166,7 +170,8 @@ later good packet for the same configuration is still taken.
 
 One configuration can wait for its field. The block holds s_resp_tready
 low after a configuration header without TLAST while another
-configuration waits, until that one's field starts.
+configuration waits, until that one's field starts or the configuration
+is discarded (section 5).
 
 A response packet is accepted only while the waiting configuration asks for
 new responses and has not got them. s_resp_tready is held low after every
@@ -201,12 +206,32 @@ whose header was accepted leaves the responses-valid flag clear.
 5 Field sequencing
 ==================
 
-Fields are taken in the order of the chip stream, and each is paired with
-the configurations in the order of s_resp. A field starts when all of the
-following hold:
+Fields are taken in the order of the chip stream, and configurations in
+the order of s_resp. A field and its configuration carry the same field
+number, which the upstream increases by one, modulo 256, from each field
+to the next. Numbers are never reused for a field that is sent again.
 
-- its chips are complete in a buffer;
-- its configuration waits;
+The oldest complete field is compared with the waiting configuration once
+the configuration is complete, that is once its response packet has ended
+well or it reuses the held set. With equal numbers the two are paired.
+With different numbers the older of the two is discarded and gives one
+status_error event. The configuration is the older when the field's
+number minus the configuration's, modulo 256, is 1 to 127, and the field
+is the older otherwise. A discarded field frees its chip buffer. A
+discarded configuration leaves the response set and its valid flag as
+they are, so that a later configuration can reuse the set under the same
+mask.
+
+In this way, a field or a configuration that is dropped (sections 3.2,
+4.5 and 7) leaves its partner unmatched, and the partner is discarded at
+its next comparison, so a field is never solved with another field's
+configuration. The order holds while fewer than 128 fields in a row are
+dropped.
+
+A field starts when all of the following hold:
+
+- its chips are complete in a buffer, and no older field is held;
+- the waiting configuration has the same field number;
 - its responses are valid (new responses), or the held set is reused;
 - the previous field's last symbol has been accepted on m_sym.
 
@@ -217,10 +242,11 @@ table.
 Case                                                  Outcome
 ====================================================  ===================================================
 Response packet while a field is solved or output     held at its header until the block is idle
-Configuration while another waits                     held at its header until the waiting one starts
+Configuration while another waits                     held at its header until the waiting one leaves
 Chips of a third field while two buffers are busy     held upstream by s_chip_tready
 Chip error and response error in the same cycle       two status_error pulses, on consecutive cycles
-Field complete before its configuration               waits; s_resp order alone pairs them
+Field complete before its configuration               waits; the field numbers pair them
+Oldest field and waiting configuration differ         the older is discarded, one status_error event
 ====================================================  ===================================================
 
 6 Soft symbols
@@ -238,7 +264,7 @@ after a core reset.
 status_busy rises in the cycle after a field starts and falls in the cycle
 after its last symbol is accepted, so it is low for at least one cycle
 between two fields. status_error is high for one clk_core cycle for each
-event of sections 3.2 and 4.5. Both are low while the core is in reset.
+event of sections 3.2, 4.5 and 5. Both are low while the core is in reset.
 The time from a field's start to its first response-bank access, and the
 delay of a status_error pulse after its cause, are free within a few
 cycles, and no check depends on them.
@@ -276,7 +302,10 @@ high is taken normally.
 
 After either reset the chip stream is dropped up to and including the next
 beat with s_chip_tlast high. After a core reset s_resp is dropped up to and
-including the next word with TLAST. Neither drop is an error. An upstream
+including the next word with TLAST, whatever the source was doing when the
+reset came, because the rest of a packet cannot be told from a new header.
+Neither drop is an error. A configuration whose field was lost in a chip
+reset is discarded at its next comparison (section 5). An upstream
 that restarts with its reset sends one beat with s_chip_tlast high, and one
 null packet, to align the streams, and so does an upstream after the
 power-up reset. If only the upstream restarts, its

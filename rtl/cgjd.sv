@@ -14,6 +14,7 @@ module cgjd #(
   input  logic        s_chip_tvalid,
   output logic        s_chip_tready,
   input  logic        s_chip_tlast,
+  input  logic [7:0]  s_chip_tuser,
 
   input  logic [31:0] s_resp_tdata,
   input  logic        s_resp_tvalid,
@@ -88,6 +89,7 @@ module cgjd #(
     .s_chip_tvalid   (s_chip_tvalid),
     .s_chip_tready   (s_chip_tready),
     .s_chip_tlast    (s_chip_tlast),
+    .s_chip_tuser    (s_chip_tuser),
     .s_resp_tdata    (s_resp_tdata),
     .s_resp_tvalid   (s_resp_tvalid),
     .s_resp_tready   (s_resp_tready),

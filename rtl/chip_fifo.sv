@@ -13,10 +13,12 @@ module chip_fifo (
   input  logic        s_chip_tvalid,
   output logic        s_chip_tready,
   input  logic        s_chip_tlast,
+  input  logic [7:0]  s_chip_tuser,
   output logic        beat_valid,
   input  logic        beat_ready,
   output logic [47:0] beat_data,
-  output logic        beat_last
+  output logic        beat_last,
+  output logic [7:0]  beat_user
 );
 
   localparam int DEPTH = 8;
@@ -38,6 +40,7 @@ module chip_fifo (
   logic        input_valid;
   logic [47:0] input_data;
   logic        input_last;
+  logic [7:0]  input_user;
   logic        running;
   logic [3:0]  write_count;
   logic [3:0]  write_count_next;
@@ -46,7 +49,7 @@ module chip_fifo (
   logic [3:0]  read_count_synced;
   logic [3:0]  used_next;
   logic        ready_next;
-  logic [48:0] entry [DEPTH];
+  logic [56:0] entry [DEPTH];
   logic        chip_control_clock;
   logic        input_clock;
 
@@ -113,12 +116,13 @@ module chip_fifo (
   always_ff @(posedge input_clock) begin
     input_data <= s_chip_tdata;
     input_last <= s_chip_tlast;
+    input_user <= s_chip_tuser;
   end
 
   // FIFO entries
   for (genvar i = 0; i < DEPTH; i++) begin : entries
     logic        entry_clock;
-    logic [48:0] stored;
+    logic [56:0] stored;
 
     clock_gate u_gate (
       .clk         (clk_chip),
@@ -128,7 +132,7 @@ module chip_fifo (
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= {input_last, input_data};
+      stored <= {input_user, input_last, input_data};
     end
 
     assign entry[i] = stored;
@@ -207,7 +211,7 @@ module chip_fifo (
   );
 
   always_ff @(posedge beat_clock) begin
-    {beat_last, beat_data} <= entry[read_count[2:0]];
+    {beat_user, beat_last, beat_data} <= entry[read_count[2:0]];
   end
 
 endmodule

@@ -10,11 +10,13 @@ module chip_packer (
   output logic        beat_ready,
   input  logic [47:0] beat_data,
   input  logic        beat_last,
+  input  logic [7:0]  beat_user,
   input  logic        buffer_free,
   input  logic        write_buffer,
   input  logic        error_room,
   output logic        commit,
   output logic [11:0] commit_chip_or,
+  output logic [7:0]  commit_number,
   output logic        chip_error,
   output logic        store_valid,
   output logic        store_buffer,
@@ -126,7 +128,7 @@ module chip_packer (
     chip_or <= (count == '0 ? '0 : chip_or) | beat_or;
   end
 
-  // Buffer write, chip 366 alone in the last word
+  // Buffer write, chip 366 alone in the last word, field number with it
   clock_gate u_store_gate (
     .clk         (clk_core),
     .enable      (store_next),
@@ -138,8 +140,9 @@ module chip_packer (
     store_buffer <= write_buffer;
     store_addr   <= count[8:1];
     if (at_last_chip) begin
-      store_data_0 <= {24'd0, beat_data[23:0]};
-      store_data_1 <= {24'd0, beat_data[47:24]};
+      store_data_0  <= {24'd0, beat_data[23:0]};
+      store_data_1  <= {24'd0, beat_data[47:24]};
+      commit_number <= beat_user;
     end else begin
       store_data_0 <= {beat_data[23:0], held_0};
       store_data_1 <= {beat_data[47:24], held_1};

@@ -8,16 +8,21 @@ module field_queue (
   input  logic        test_enable,
   input  logic        commit,
   input  logic [11:0] commit_chip_or,
+  input  logic [7:0]  commit_number,
   output logic        buffer_free,
   output logic        write_buffer,
   input  logic        config_valid,
   input  logic        config_ready,
+  input  logic [7:0]  config_number,
   input  logic [31:0] config_sigma2,
   input  logic [15:0] config_mask,
   input  logic [3:0]  config_cap,
   input  logic [5:0]  config_out_scale,
   input  logic [15:0] loaded_resp_or,
   input  logic [21:0] loaded_resp_sum,
+  input  logic        discard_room,
+  output logic        config_discard,
+  output logic        pair_error,
   input  logic        field_start,
   input  logic        chips_release,
   output logic        field_valid,
@@ -40,12 +45,26 @@ module field_queue (
   logic        field_valid_next;
   logic        load_outputs;
   logic [11:0] chip_or [2];
+  logic [7:0]  number [2];
+  logic        compared;
+  logic        numbers_equal;
+  logic [7:0]  number_ahead;
+  logic        field_discard;
   logic        control_clock;
   logic        output_clock;
 
   // A buffer is free when it holds no complete field and is not being read
   assign buffer_free      = ~filled[write_buffer] & ~active[write_buffer];
-  assign ready            = filled[read_buffer] & config_valid & config_ready;
+  assign compared         = filled[read_buffer] & config_valid & config_ready;
+  assign numbers_equal    = number[read_buffer] == config_number;
+  assign ready            = compared & numbers_equal;
+
+  // Field numbers that differ: the older partner goes. The configuration
+  // is the older when the field is 1 to 127 numbers ahead of it.
+  assign number_ahead     = number[read_buffer] - config_number;
+  assign pair_error       = compared & ~numbers_equal & discard_room;
+  assign config_discard   = pair_error & ~number_ahead[7];
+  assign field_discard    = pair_error & number_ahead[7];
   assign field_valid_next = ready & ~field_start;
   assign load_outputs     = field_valid_next & ~field_valid;
 
@@ -55,7 +74,7 @@ module field_queue (
 
   clock_gate u_control_gate (
     .clk         (clk_core),
-    .enable      (commit | field_start | chips_release | release_delayed | (field_valid_next ^ field_valid)),
+    .enable      (commit | field_start | field_discard | chips_release | release_delayed | (field_valid_next ^ field_valid)),
     .test_enable (test_enable),
     .gated_clock (control_clock)
   );
@@ -82,16 +101,21 @@ module field_queue (
         active_buffer       <= read_buffer;
         read_buffer         <= ~read_buffer;
       end
+      if (field_discard) begin
+        filled[read_buffer] <= 1'b0;
+        read_buffer         <= ~read_buffer;
+      end
       if (release_delayed) begin
         active[active_buffer] <= 1'b0;
       end
     end
   end
 
-  // Field magnitude OR of each buffer
+  // Field magnitude OR and field number of each buffer
   for (genvar b = 0; b < 2; b++) begin : buffers
     logic        or_clock;
     logic [11:0] stored;
+    logic [7:0]  stored_number;
 
     clock_gate u_or_gate (
       .clk         (clk_core),
@@ -101,10 +125,12 @@ module field_queue (
     );
 
     always_ff @(posedge or_clock) begin
-      stored <= commit_chip_or;
+      stored        <= commit_chip_or;
+      stored_number <= commit_number;
     end
 
     assign chip_or[b] = stored;
+    assign number[b]  = stored_number;
   end
 
   // ---------------------------------------------------------------
@@ -134,6 +160,7 @@ module field_queue (
       assert (!field_start || field_valid);
       assert (!release_delayed || active[active_buffer]);
       assert (!commit || buffer_free);
+      assert (!(field_discard && field_start));
     end
   end
 

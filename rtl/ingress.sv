@@ -13,6 +13,7 @@ module ingress (
   input  logic         s_chip_tvalid,
   output logic         s_chip_tready,
   input  logic         s_chip_tlast,
+  input  logic [7:0]   s_chip_tuser,
   input  logic [31:0]  s_resp_tdata,
   input  logic         s_resp_tvalid,
   output logic         s_resp_tready,
@@ -64,10 +65,12 @@ module ingress (
   logic        beat_ready;
   logic [47:0] beat_data;
   logic        beat_last;
+  logic [7:0]  beat_user;
   logic        buffer_free;
   logic        write_buffer;
   logic        commit;
   logic [11:0] commit_chip_or;
+  logic [7:0]  commit_number;
   logic        chip_error;
   logic        store_valid;
   logic        store_buffer;
@@ -78,6 +81,10 @@ module ingress (
   // Configuration path
   logic        config_valid;
   logic        config_ready;
+  logic [7:0]  config_number;
+  logic        config_discard;
+  logic        pair_error;
+  logic        discard_room;
   logic [31:0] config_sigma2;
   logic [15:0] config_mask;
   logic [3:0]  config_cap;
@@ -160,10 +167,12 @@ module ingress (
     .s_chip_tvalid (s_chip_tvalid),
     .s_chip_tready (s_chip_tready),
     .s_chip_tlast  (s_chip_tlast),
+    .s_chip_tuser  (s_chip_tuser),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
-    .beat_last     (beat_last)
+    .beat_last     (beat_last),
+    .beat_user     (beat_user)
   );
 
   chip_packer u_chip_packer (
@@ -174,11 +183,13 @@ module ingress (
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
     .beat_last      (beat_last),
+    .beat_user      (beat_user),
     .buffer_free    (buffer_free),
     .write_buffer   (write_buffer),
     .error_room     (error_room),
     .commit         (commit),
     .commit_chip_or (commit_chip_or),
+    .commit_number  (commit_number),
     .chip_error     (chip_error),
     .store_valid    (store_valid),
     .store_buffer   (store_buffer),
@@ -201,8 +212,10 @@ module ingress (
     .s_resp_tlast     (s_resp_tlast),
     .solver_busy      (solver_busy),
     .field_start      (field_start),
+    .config_discard   (config_discard),
     .config_valid     (config_valid),
     .config_ready     (config_ready),
+    .config_number    (config_number),
     .config_sigma2    (config_sigma2),
     .config_mask      (config_mask),
     .config_cap       (config_cap),
@@ -225,16 +238,21 @@ module ingress (
     .test_enable      (test_enable),
     .commit           (commit),
     .commit_chip_or   (commit_chip_or),
+    .commit_number    (commit_number),
     .buffer_free      (buffer_free),
     .write_buffer     (write_buffer),
     .config_valid     (config_valid),
     .config_ready     (config_ready),
+    .config_number    (config_number),
     .config_sigma2    (config_sigma2),
     .config_mask      (config_mask),
     .config_cap       (config_cap),
     .config_out_scale (config_out_scale),
     .loaded_resp_or   (loaded_resp_or),
     .loaded_resp_sum  (loaded_resp_sum),
+    .discard_room     (discard_room),
+    .config_discard   (config_discard),
+    .pair_error       (pair_error),
     .field_start      (field_start),
     .chips_release    (chips_release),
     .field_valid      (field_valid),
@@ -253,13 +271,15 @@ module ingress (
   // ---------------------------------------------------------------
 
   // Events of one cycle leave one a cycle. Two may wait at most, because
-  // the packer takes no beat while two wait and s_resp gives one a cycle.
-  assign event_total = {1'b0, pending} + {2'd0, chip_error} + {2'd0, resp_error};
-  assign error_room  = ~pending[1];
+  // the packer takes no beat while two wait, s_resp gives one a cycle and
+  // a discard waits until none is pending.
+  assign event_total  = {1'b0, pending} + {2'd0, chip_error} + {2'd0, resp_error} + {2'd0, pair_error};
+  assign error_room   = ~pending[1];
+  assign discard_room = pending == '0;
 
   clock_gate u_error_gate (
     .clk         (clk_core),
-    .enable      (chip_error | resp_error | (pending != '0) | error_event),
+    .enable      (chip_error | resp_error | pair_error | (pending != '0) | error_event),
     .test_enable (test_enable),
     .gated_clock (error_clock)
   );

@@ -12,8 +12,10 @@ module resp_parser (
   input  logic        s_resp_tlast,
   input  logic        solver_busy,
   input  logic        field_start,
+  input  logic        config_discard,
   output logic        config_valid,
   output logic        config_ready,
+  output logic [7:0]  config_number,
   output logic [31:0] config_sigma2,
   output logic [15:0] config_mask,
   output logic [3:0]  config_cap,
@@ -79,6 +81,7 @@ module resp_parser (
   logic         complete;
   logic         packet_error;
   logic         config_valid_next;
+  logic         config_header;
 
   // Configuration and response set
   logic         config_new;
@@ -95,6 +98,8 @@ module resp_parser (
   logic         control_clock;
   logic         word_clock;
   logic         sigma2_clock;
+  logic         number_clock;
+  logic [7:0]   header_number;
   logic         config_clock;
   logic         set_clock;
   logic         write_clock;
@@ -118,7 +123,7 @@ module resp_parser (
   // at the port and tready can fall right after a header that must wait.
   assign transfer          = s_resp_tvalid & s_resp_tready;
   assign header_transfer   = transfer & at_header & ~s_resp_tlast;
-  assign config_valid_next = (config_valid & ~field_start) | store_config;
+  assign config_valid_next = (config_valid & ~field_start & ~config_discard) | store_config;
   assign hold_config_next  = (hold_config | (header_transfer & (s_resp_tdata[31:24] == TYPE_CONFIG))) & config_valid_next;
   assign hold_resp_next    = (hold_resp | (header_transfer & (s_resp_tdata[31:24] == TYPE_RESPONSES))) & solver_busy;
 
@@ -268,6 +273,20 @@ module resp_parser (
     config_sigma2 <= word;
   end
 
+  // The header may be decoded while the previous configuration still waits
+  assign config_header = word_valid & (state == HEADER) & (word_type == TYPE_CONFIG);
+
+  clock_gate u_number_gate (
+    .clk         (clk_core),
+    .enable      (config_header),
+    .test_enable (test_enable),
+    .gated_clock (number_clock)
+  );
+
+  always_ff @(posedge number_clock) begin
+    header_number <= word[23:16];
+  end
+
   assign code_count = popcount(word[15:0]);
 
   clock_gate u_config_gate (
@@ -279,6 +298,7 @@ module resp_parser (
 
   // Response packet length 62 n, taken modulo 1024 (n = 16 gives 992)
   always_ff @(posedge config_clock) begin
+    config_number    <= header_number;
     config_mask      <= word[15:0];
     config_cap       <= word[19:16];
     config_new       <= word[20];
@@ -379,6 +399,7 @@ module resp_parser (
     if (rst_n) begin
       assert (!store_sigma2 || !config_valid);
       assert (!write_word || !solver_busy);
+      assert (!config_discard || (config_valid && config_ready && !field_start));
     end
   end
 
