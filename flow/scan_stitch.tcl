@@ -58,8 +58,9 @@ set flop_count [llength $flops]
 # Strips
 # ---------------------------------------------------------------
 
-# Row M splits the core into the lane strip and the north strip. Chains
-# stay within a strip, so that no hop crosses the macro row.
+# Row M splits the core into the lane strip and the north strip. The
+# strips' flop counts need not split into whole chains, so at most one
+# chain holds flops of both strips and crosses row M once.
 set macro_rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_rows [[$inst getBBox] yMin] }
@@ -78,8 +79,6 @@ set north_flops {}
 foreach flop $flops {
     if {[lindex $flop 2] < $row_m_centre} { lappend lane_flops $flop } else { lappend north_flops $flop }
 }
-set lane_chains  [expr {round(double([llength $lane_flops]) / $flop_count * $chain_count)}]
-set north_chains [expr {$chain_count - $lane_chains}]
 
 # ---------------------------------------------------------------
 # Chain order
@@ -115,22 +114,33 @@ proc snake {flops direction} {
     return $ordered
 }
 
-proc bands {flops count} {
-    set flops  [lsort -integer -index 2 $flops]
+# A chain with flops in both strips runs east through its lane part and
+# back west through its north part.
+proc bands {flops count boundary} {
     set total  [llength $flops]
     set chains {}
     for {set band 0} {$band < $count} {incr band} {
         set first [expr {$band * $total / $count}]
         set last  [expr {($band + 1) * $total / $count - 1}]
         set members [lrange $flops $first $last]
-        set middle  [expr {[llength $members] / 2}]
-        set east [snake [lrange $members 0 [expr {$middle - 1}]] east]
-        set west [snake [lrange $members $middle end] west]
+        set south {}
+        set north {}
+        foreach flop $members {
+            if {[lindex $flop 2] < $boundary} { lappend south $flop } else { lappend north $flop }
+        }
+        if {[llength $south] > 0 && [llength $north] > 0} {
+            lappend chains [concat [snake $south east] [snake $north west]]
+            continue
+        }
+        set middle [expr {[llength $members] / 2}]
+        set east   [snake [lrange $members 0 [expr {$middle - 1}]] east]
+        set west   [snake [lrange $members $middle end] west]
         lappend chains [concat $east $west]
     }
     return $chains
 }
-set chains [concat [bands $lane_flops $lane_chains] [bands $north_flops $north_chains]]
+set strip_order [concat [lsort -integer -index 2 $lane_flops] [lsort -integer -index 2 $north_flops]]
+set chains      [bands $strip_order $chain_count $row_m_centre]
 
 # The chip-rate flops lie together in the north-west corner. They go to
 # the head of their chain, so that it changes clock once.
@@ -478,8 +488,7 @@ set_dont_touch [get_cells $port_buffers]
 set reports $flow_dir/reports
 set report [open $reports/scan_chains.rpt w]
 puts $report "scan flops                  [format %8d $flop_count]"
-puts $report "chains in the lane strip    [format %8d $lane_chains]"
-puts $report "chains in the north strip   [format %8d $north_chains]"
+puts $report "lane, north strip flops     [format %8d [llength $lane_flops]] [format %6d [llength $north_flops]]"
 puts $report "shortest, longest chain     [format %8d $shortest] [format %6d $longest]"
 puts $report "lockup latches              [format %8d $lockups]"
 puts $report "hop length, sum             [format %8.0f $hop_total] um"
