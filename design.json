@@ -69,7 +69,10 @@
       "+test=reset_core",
       "+test=reset_chip",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=responses",
+      "+test=pairing",
+      "+test=resync"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,14 +19,19 @@ magnitude trackers and scalars of every pass, and the vector memories word
 by word (``model/trace.py CASE --field N --vectors``).
 
 ``make model`` decodes the streams of every case as the ingress accepts
-them (*Interface*, sections 3 to 5), runs the model on each field, and
-checks the case's symbols, iteration counts and error count against it. It
+them (*Interface*, sections 3 to 5, and section 7 for the resets of a
+directed case), runs the model on each field, and checks the case's
+symbols, iteration counts and error count against it. The decoder pairs
+the oldest complete chip field with the waiting configuration by field
+number, discards the older of two with different numbers, and counts
+each discard as an error. It
 then compares the model's solution x + alpha p, before output rounding,
 with a double-precision conjugate gradient run for the same number of
 iterations on the same integer responses, chips and sigma^2. The error
 power over the reference power must be at most -40 dB for every field.
 ``make cases`` regenerates the case folders from the generator's fixed
-seed, and a second run gives identical files.
+seed, and a second run gives identical files. The directed cases of
+section 1.3 are in the case list of ``make model`` as well.
 
 1.2 Fields
 ----------
@@ -46,9 +51,60 @@ symbol component near 2^13.
 
 The cases are generated files, written by ``model/make_cases.py`` for
 LANES = 4. A change of LANES changes the rounding of the tap blocks and
-needs ``make cases LANES=n``. Each case folder is one testbench run in the
-format of the testbench's case files. The cases are listed in the
-following table.
+needs ``make cases LANES=n``. Each case folder holds the files of the
+following table, and lines are counted from 0.
+
+.. table:: Case files
+
+   ===========  ===============================  ==================================================
+   File         Line                             Content
+   ===========  ===============================  ==================================================
+   chips.hex    one chip beat, 15 hex digits     bits 47:0 s_chip_tdata, 48 s_chip_tlast, 56:49
+                                                 s_chip_tuser (field number)
+   resp.hex     one s_resp word, 9 hex digits    bits 31:0 s_resp_tdata, 32 s_resp_tlast
+   expect.hex   one symbol, 10 hex digits        bits 31:0 m_sym_tdata, 35:32 m_sym_tuser,
+                                                 36 m_sym_tlast
+   fields.hex   one field of the upstream        bits 15:0 mask, 19:16 cap, 20 new responses,
+                                                 21 comes out, 31:24 iterations of the model
+   count.hex    four words                       chip beats, s_resp words, symbols, status_error
+                                                 events
+   events.txt   one event of a directed case     table below, empty in the other cases
+   ===========  ===============================  ==================================================
+
+Every field of the upstream takes the next field number, modulo 256, on
+every chip beat and in its configuration header, whether the block solves
+it or drops it. A rejected configuration without chips takes a number as
+well, and an unknown packet takes none. Response and null headers carry 0
+in bits 23:16. Numbers start at 0 in every case except pairing, which
+starts at 252 so that they wrap through 255 to 0.
+
+The directed cases shape the streams with the events of the following
+table. A hold keeps the source at a line, so that the line and the ones
+after it wait.
+
+.. table:: Events of events.txt
+
+   ===========================  ==========================================================
+   Event                        Effect
+   ===========================  ==========================================================
+   hold S L G N C               line L of stream S (chips or resp) is offered only after
+                                line N of stream G (chips or resp) has been taken, or
+                                after N fields have come out (G = fields), and C clk_core
+                                cycles later
+   reset chip L                 rst_chip_n is asserted 1 ns after chips line L is taken
+   reset core L X               rst_core_n is asserted 1 ns after resp line L is taken.
+                                Chips line X is held until then, every earlier chips
+                                line must have been taken, and the block must be idle
+   ===========================  ==========================================================
+
+The decoder treats a core reset as the end of one pair of streams and the
+start of the next. The words after it up to the next TLAST are dropped,
+and the configuration and chip fields not yet paired are discarded without
+an error. A chip reset drops the partly received field, and the generator
+places it at least eight beats into a field, so that no complete field is
+near the crossing.
+
+The cases are listed in the following table.
 
 .. table:: Test cases
 
@@ -67,6 +123,15 @@ following table.
                                length 3; early chip TLAST; late chip TLAST
    repeat     4       0        four identical fields (codes 0, 1, 8, 9, cap 4), each with its
                                configuration and responses
+   early      2       0        delta exactly 0 and delta negative after one iteration
+                               (section 3.7)
+   responses  5       2        codes 0 to 7. Set B offered while field 0 solves, set C late
+                               for a buffered field, reuse under mask 0x00F0, all-zero chips
+                               after a nonzero field (section 3.8)
+   pairing    3       6        field numbers 252 to 1, early chip TLAST, chip reset inside a
+                               field, configuration with cap 0 (section 3.8)
+   resync     3       0        core reset inside a response packet whose last three words
+                               form a legal configuration (section 3.8)
    =========  ======  =======  ==============================================================
 
 The corner fields have these properties:
@@ -89,13 +154,15 @@ carry no chips. The chip field with the early TLAST ends at beat 200, and
 the one with the late TLAST at beat 380. In ``fields.hex`` a dropped chip
 field has a line of its own with every bit clear. The second and fourth
 fields reuse the responses of the field before them under the same mask.
+In the directed cases, a field that does not come out keeps its mask, cap
+and new-responses bit, with bit 21 clear.
 
 1.4 Accuracy
 ------------
 
 The figures below come from ``make cases`` followed by ``make model`` at
-LANES = 4. They give the error power of the model's solution over the
-power of the double-precision solution, for each field.
+LANES = 4. They give the error power of the model's solution over the power
+of the double-precision solution, for each field that comes out.
 
 .. table:: Model against double-precision CG (dB)
 
@@ -108,6 +175,10 @@ power of the double-precision solution, for each field.
    corners    -63.8    -70.9    -62.2    -66.1    exact    exact
    errors     -58.0    -59.2    -59.3    -58.7
    repeat     -59.7    -59.7    -59.7    -59.7
+   early      exact    exact
+   responses  -54.5    -56.2    -60.2    -56.8    exact
+   pairing    -69.3    -63.3    -68.3
+   resync     -65.1    -66.8    -68.7
    =========  =======  =======  =======  =======  =======  =======
 
 Every field meets the -40 dB limit. The margin is smallest at 16 codes,
@@ -126,8 +197,9 @@ delta of zero, -1 and -2^40, and rho of zero. The testbench checks each
 answer's latency (7 or 22 cycles), value and zero flag, and that alpha and
 beta are cleared by a field start.
 
-The run passed 2,949 requests, and the same testbench passed them in the
-project's four-state simulator with no unknown output. Run with
+The run passed 3,008 requests. The earlier set of 2,949 requests, before
+the cases of the field-number and review runs were added, also passed in
+the project's four-state simulator with no unknown output. Run with
 ``+corrupt=5``, which inverts one expected mantissa bit, it reported the
 mismatch and exited with status 1.
 
@@ -197,6 +269,10 @@ sends one null packet. After a core reset the response source drops its
 packet at once. After a chip reset alone it sends the null packet at the
 next packet boundary. Both sources offer these transfers from within the
 reset, so that each is offered in the first cycle after the reset ends.
+In the directed runs the chip source goes on with the case after its
+aligning beat, and after a core reset the response source sends neither
+a null packet nor drops anything, so it goes on with the rest of the
+packet that the reset cut.
 
 3.3 Sources and sink
 --------------------
@@ -230,9 +306,9 @@ no check failed.
    m_sym_tvalid high only while status_busy is high                 every clk_core edge
    status_busy rises only after the field's last chip beat, its     workload, quarter, masks, corners, stalls
    configuration and its response packet have been taken
-   no response payload word taken while status_busy has been high   workload, quarter, masks, corners, stalls
-   for two cycles, and no configuration completed while another
-   waits for its field
+   no response payload word taken while status_busy has been high   workload, quarter, masks, corners, stalls,
+   for two cycles                                                   responses, pairing, resync
+   no configuration completed while another waits for its field     workload, quarter, masks, corners, stalls
    no status_error pulse, or exactly the number of the case         every clk_core edge, and at the end
    s_chip_tready low while either reset is asserted                 every clk_chip edge, and 10 ps after
                                                                     each assertion
@@ -271,35 +347,38 @@ The runs are listed in the following table.
 
 .. table:: Runs
 
-   ===========  ========  ========================================================================
-   Run          Case      Content
-   ===========  ========  ========================================================================
-   workload     workload  six fields offered at once and checked, then the 665,000-cycle
-                          subframe window is waited out, then any further fields of the case
-   quarter      quarter   the same with four active codes, ending after the sixth field
-                          instead of waiting out the window, to keep the runs short
-   idle         none      20,000 cycles after reset and alignment without traffic. Every
-                          cycle, m_sym_tvalid, status_busy and status_error are low and both
-                          TREADY are high, since nothing is held
-   masks        masks     every field streamed and checked, busy cycles printed per field
-   corners      corners   every field streamed and checked, fields back to back
-   early        early     both fields streamed and checked (section 3.7)
-   errors       errors    every field streamed, good fields checked, status_error pulses
-                          counted against the case
-   stalls       repeat    30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
-                          (+seed=7). Fields 1 to 3 reuse the responses of field 0 (new
-                          responses cleared, response packet left out), so that only the
-                          egress holds the next field back. m_sym_tready is held low for
-                          40,000 cycles from symbol 5 of field 1, more than a field's solution
-                          time, and again from before the first symbol of field 2 until
-                          m_sym_tvalid has risen. The configuration of field 3 is sent 2,000
-                          cycles after its chips are complete
-   reset_core   repeat    rst_core_n alone in mid-traffic (section 3.6)
-   reset_chip   repeat    rst_chip_n alone in mid-traffic
-   reset_both   repeat    both resets together at the same points, then four resets of random
-                          kind at random times
-   reset_sweep  repeat    each kind of reset swept over a crossing transfer
-   ===========  ========  ========================================================================
+   ===========  ==========  ========================================================================
+   Run          Case        Content
+   ===========  ==========  ========================================================================
+   workload     workload    six fields offered at once and checked, then the 665,000-cycle
+                            subframe window is waited out, then any further fields of the case
+   quarter      quarter     the same with four active codes, ending after the sixth field
+                            instead of waiting out the window, to keep the runs short
+   idle         none        20,000 cycles after reset and alignment without traffic. Every
+                            cycle, m_sym_tvalid, status_busy and status_error are low and both
+                            TREADY are high, since nothing is held
+   masks        masks       every field streamed and checked, busy cycles printed per field
+   corners      corners     every field streamed and checked, fields back to back
+   early        early       both fields streamed and checked (section 3.7)
+   errors       errors      every field streamed, good fields checked, status_error pulses
+                            counted against the case
+   stalls       repeat      30% TVALID gaps on both inputs and m_sym_tready high 60% of cycles
+                            (+seed=7). Fields 1 to 3 reuse the responses of field 0 (new
+                            responses cleared, response packet left out), so that only the
+                            egress holds the next field back. m_sym_tready is held low for
+                            40,000 cycles from symbol 5 of field 1, more than a field's solution
+                            time, and again from before the first symbol of field 2 until
+                            m_sym_tvalid has risen. The configuration of field 3 is sent 2,000
+                            cycles after its chips are complete
+   reset_core   repeat      rst_core_n alone in mid-traffic (section 3.6)
+   reset_chip   repeat      rst_chip_n alone in mid-traffic
+   reset_both   repeat      both resets together at the same points, then four resets of random
+                            kind at random times
+   reset_sweep  repeat      each kind of reset swept over a crossing transfer
+   responses    responses   both streams at once, shaped by the case's holds (section 3.8)
+   pairing      pairing     both streams at once, shaped by the case's holds and chip reset
+   resync       resync      both streams at once, with the case's core reset
+   ===========  ==========  ========================================================================
 
 3.6 Reset runs
 --------------
@@ -315,12 +394,14 @@ transfer, lets the sources restart, and sends again what the reset lost:
   the first is being solved, and 1 ns after word 100 of the first field's
   response packet;
 - after a core reset, one complete field, which must come out;
-- after a chip reset alone, the chips of every field whose TLAST beat had
-  not been taken. The field being solved must finish. A field whose last
-  beat was taken can still be lost in the crossing FIFO, so while the
-  detector is quiet for 2,000 cycles with a configuration unanswered, one
-  more chip field is sent, twice at most. Every configuration must end
-  with exactly one field out.
+- after a chip reset alone, once the detector has been quiet for 2,000
+  cycles, the chips of every field of the episode that has not come out,
+  in order and with the field numbers of their configurations. A chip
+  reset loses the end of the chip stream (the field that it cuts, the
+  fields after it, and a field whose last beat crossed too late), so these
+  are the fields whose configurations still wait. Sending the chips of a
+  later field first would have the waiting configuration discarded as the
+  older one. Every configuration must end with exactly one field out.
 
 The sweep asserts the reset 0.1 ns to 61.3 ns after the clk_chip edge
 that takes a field's TLAST beat, in 13 steps of 5.1 ns, shorter than a
@@ -365,7 +446,79 @@ symbol 15,901 cycles after the rise of status_busy instead of at most
 8,648). The held-symbol check failed in every run when m_sym_tdata lost
 its reset, and in ``reset_core`` also from a start of zeros.
 
-3.8 Figures
+3.8 Directed runs
+-----------------
+
+The runs responses, pairing and resync send both streams of their case at
+once, with no gaps and m_sym_tready always high, and the events of the
+case hold a stream or assert a reset. Every field that comes out is
+checked symbol by symbol against the model, and the status_error pulses
+must equal the case's count. Each event is logged with the lines taken
+and the fields out when it took place. The review cases are given in the
+following table.
+
+.. table:: Directed review cases
+
+   =====  =========  ===============================================================================
+   Case   Run        Stimulus and expected result
+   =====  =========  ===============================================================================
+   1      responses  Field 1's configuration and set B follow field 0 (set A, cap 3) at once, so
+                     the set B header reaches the block while field 0 solves. Field 0 must come out
+                     on set A, and no payload word may be taken while status_busy is high
+   2a     pairing    Field 252's configuration and responses are sent, then its chips end at beat
+                     200. Field 252's configuration is discarded when field 253 is complete (two
+                     errors), and field 253 reuses the set that the discarded configuration loaded
+   2b     pairing    Field 255's configuration has cap 0 and is rejected, and its response packet
+                     is not asked for (two errors). Its complete chips are discarded when the
+                     configuration of field 0 is compared, across the wrap of the numbers (one error)
+   2c     pairing    Field 254's chips are cut by rst_chip_n after beat 149, its configuration and
+                     responses having been taken. The configuration is discarded when field 255 is
+                     complete (one error)
+   3      responses  Field 2's chips are buffered, its configuration is sent 200 cycles after field 1
+                     has come out, and set C 5,000 cycles after that. Field 2 must come out on set C
+   4      responses  Set C is loaded under mask 0x00FF, and field 3's configuration asks to reuse it
+                     under mask 0x00F0. It is rejected, field 3's chips are discarded when field 4's
+                     configuration is compared (two errors), and field 4 reuses set C
+   5      resync     Field 1's chips are buffered and its response packet is cut by rst_core_n three
+                     words before its end. Those words are a legal configuration for field 2, with
+                     TLAST on the last. The source goes on with them after the release, and they
+                     must be dropped. Fields 2 and 3 then come out with no error
+   6      responses  Field 5 has all-zero chips and follows field 4 (cap 2, nonzero x). Every symbol
+                     of field 5 must be 0, after 0 iterations
+   =====  =========  ===============================================================================
+
+The masks differ from field to field in the pairing case (0x0180, 0x2004,
+0x0003 and 0x0440) and the caps differ where a mask repeats, so that a
+field paired with another field's configuration gives other symbols. The
+logs of the runs show the preconditions. In responses, 1,477 chip beats
+(four fields and the FIFO) had been taken when field 2's configuration was
+released, and field 2's busy time began after set C. In resync, the
+chip source was at field 2 and the block idle at the core reset.
+
+Each run was seen to fail on a copy of the RTL of commit f3c6a82 with one
+mutation made by hand. The mutated copies are not kept. The mutations and first failures are given in the following
+table.
+
+.. table:: Directed runs against mutated RTL
+
+   ===================================================  =========================================
+   Mutation                                             Failing runs, first failure
+   ===================================================  =========================================
+   response payload never held while a field solves     all three, payload word taken while busy
+   configuration ready on any valid set, not its own    responses, field 2 symbol 0
+   reuse accepted under any mask                        responses, first symbol of field 4 at
+                                                        8,703 cycles, not 14,427
+   parser leaves reset at a header instead of dropping  resync, a status_error pulse
+   field numbers compared without wrap                  pairing, status_error pulse 7 of 6
+   x read in the output pass whatever the iterations    all three, at fields with iterations
+   x term of the previous field kept at field start     all three, at fields with iterations
+   ===================================================  =========================================
+
+The last two mutations also change fields that run iterations, and no
+mutation was found that changes the all-zero field alone. Case 6 is
+checked, but its failure on a narrow fault was not seen.
+
+3.9 Figures
 -----------
 
 The runs print the figures of the following table. Cycles are clk_core
@@ -403,8 +556,8 @@ codes and LANES = 4, the RTL's default, which the testbench cannot read.
 The turnaround figure is therefore exact only while the RTL keeps those
 pass lengths, which the schedule document states as measured.
 
-3.9 Limits
-----------
+3.10 Limits
+-----------
 
 The following are not checked:
 
@@ -424,4 +577,10 @@ The following are not checked:
 - which fields a reset discards, beyond every field out being exact and
   every configuration getting one field. The reset runs rely on the
   identical fields of the repeat case for this;
-- the stall run with seeds other than 7, which are left to ``ARGS``.
+- the stall run with seeds other than 7, which are left to ``ARGS``;
+- the field numbers in the reset runs. They send the fields of the repeat
+  case again with the numbers of the case, whereas an upstream gives a
+  field that it sends again a new number. The discard of a configuration
+  whose field a chip reset lost is checked in the pairing run only;
+- in the directed runs, the order of a field's inputs before the rise of
+  status_busy, beyond what the symbols show.

@@ -4,7 +4,7 @@
 
 PYTHON      ?= python3
 LANES       ?= 4
-CASES       := workload quarter masks corners errors repeat early
+CASES       := workload quarter masks corners errors repeat early responses pairing resync
 MODEL_BUILD := $(BUILD)/model
 
 # One BLAS thread, so that every run gives the same reference figures

@@ -145,7 +145,7 @@ def main():
     lines.append(line(END, 0, 0, (0, 0), False))
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"{len(lines)} requests in {arguments.out}")
+    print(f"{len(lines) - 1} requests and an end marker in {arguments.out}")
     return 0
 
 

@@ -21,6 +21,7 @@ module cgjd_tb;
   localparam int MAX_SYMBOLS = 16384;
   localparam int MAX_FIELDS  = 64;
   localparam int MAX_OUTPUTS = 1024;
+  localparam int MAX_EVENTS  = 16;
 
   localparam int IDLE_CYCLES     = 20000;
   localparam int QUIET_CYCLES    = 2000;
@@ -28,7 +29,7 @@ module cgjd_tb;
   localparam int RESET_WORD      = 100;
   localparam int RANDOM_EPISODES = 4;
 
-  localparam logic [47:0] ALIGN_DATA  = 48'h0;
+  localparam logic [56:0] ALIGN_BEAT  = {8'h00, 1'b1, 48'h0};
   localparam logic [32:0] NULL_PACKET = {1'b1, 32'h0000_0000};
 
   // ===============================================================
@@ -104,6 +105,8 @@ module cgjd_tb;
   bit  checks_on      = 1'b0;
   bit  pattern_mode   = 1'b0;
   bit  order_checks   = 1'b0;
+  bit  bank_checks    = 1'b0;
+  bit  directed       = 1'b0;
   int  errors_allowed = 0;
 
   function automatic void fail(string message);
@@ -137,6 +140,7 @@ module cgjd_tb;
   logic [47:0] s_chip_tdata  = '0;
   logic        s_chip_tvalid = 1'b0;
   logic        s_chip_tlast  = 1'b0;
+  logic [7:0]  s_chip_tuser  = '0;
   wire         s_chip_tready;
 
   logic [31:0] s_resp_tdata  = '0;
@@ -188,6 +192,7 @@ module cgjd_tb;
     .s_chip_tvalid (s_chip_tvalid),
     .s_chip_tready (s_chip_tready),
     .s_chip_tlast  (s_chip_tlast),
+    .s_chip_tuser  (s_chip_tuser),
     .s_resp_tdata  (s_resp_tdata),
     .s_resp_tvalid (s_resp_tvalid),
     .s_resp_tready (s_resp_tready),
@@ -209,7 +214,7 @@ module cgjd_tb;
   // Case data
   // ===============================================================
 
-  logic [48:0] case_chips  [MAX_BEATS];
+  logic [56:0] case_chips  [MAX_BEATS];
   logic [32:0] case_resp   [MAX_WORDS];
   logic [36:0] case_expect [MAX_SYMBOLS];
   logic [31:0] case_counts [4];
@@ -249,15 +254,110 @@ module cgjd_tb;
     return 1'b1;
   endfunction
 
+  // Events of the directed cases, one a line of events.txt:
+  //   hold STREAM LINE GATE COUNT CYCLES   STREAM line LINE waits until line
+  //                                        COUNT of GATE (chips or resp) is
+  //                                        taken, or COUNT fields are out
+  //                                        (GATE fields), then CYCLES more
+  //   reset chip LINE                      rst_chip_n 1 ns after chips line LINE
+  //   reset core LINE CHIPS                rst_core_n 1 ns after resp line LINE,
+  //                                        chips line CHIPS held until then
+  typedef enum int {EVENT_HOLD, EVENT_CHIP_RESET, EVENT_CORE_RESET} event_kind_t;
+
+  int          event_count = 0;
+  event_kind_t event_kind   [MAX_EVENTS];
+  string       event_stream [MAX_EVENTS];
+  int          event_line   [MAX_EVENTS];
+  string       event_gate   [MAX_EVENTS];
+  int          event_after  [MAX_EVENTS];
+  int          event_cycles [MAX_EVENTS];
+  bit          event_done   [MAX_EVENTS];
+  int          chip_holds   [int];
+  int          resp_holds   [int];
+
+  function automatic void hold_line(string stream, int line, int index);
+    if (stream == "chips" && !chip_holds.exists(line))
+      chip_holds[line] = index;
+    else if (stream == "resp" && !resp_holds.exists(line))
+      resp_holds[line] = index;
+    else
+      fail($sformatf("events.txt: event %0d holds %s line %0d, which is already held", index, stream, line));
+  endfunction
+
+  task automatic load_events(string path);
+    int    handle;
+    int    items;
+    int    line;
+    int    after;
+    int    cycles;
+    string word;
+    string stream;
+    string gate;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    event_count = 0;
+    forever begin
+      items = $fscanf(handle, "%s", word);
+      if (items != 1)
+        break;
+      if (event_count == MAX_EVENTS) begin
+        fail($sformatf("%s holds more than %0d events", path, MAX_EVENTS));
+        break;
+      end
+
+      if (word == "hold") begin
+        items = $fscanf(handle, "%s %d %s %d %d", stream, line, gate, after, cycles);
+        if (items != 5 || !(stream inside {"chips", "resp"}) || !(gate inside {"chips", "resp", "fields"})) begin
+          fail($sformatf("%s: event %0d: cannot read a hold", path, event_count));
+          break;
+        end
+        event_kind[event_count] = EVENT_HOLD;
+        hold_line(stream, line, event_count);
+      end else if (word == "reset") begin
+        items = $fscanf(handle, "%s %d", stream, line);
+        after = -1;
+        if (items == 2 && stream == "core")
+          items += $fscanf(handle, "%d", after);
+        if (items == 2 && stream == "chip") begin
+          event_kind[event_count] = EVENT_CHIP_RESET;
+        end else if (items == 3 && stream == "core") begin
+          event_kind[event_count] = EVENT_CORE_RESET;
+          hold_line("chips", after, event_count);
+        end else begin
+          fail($sformatf("%s: event %0d: cannot read a reset", path, event_count));
+          break;
+        end
+        cycles = 0;
+        gate   = "";
+      end else begin
+        fail($sformatf("%s: event %0d: unknown event %s", path, event_count, word));
+        break;
+      end
+
+      event_stream[event_count] = stream;
+      event_line[event_count]   = line;
+      event_gate[event_count]   = gate;
+      event_after[event_count]  = after;
+      event_cycles[event_count] = cycles;
+      event_done[event_count]   = 1'b0;
+      event_count++;
+    end
+    $fclose(handle);
+  endtask
+
   task automatic load_case(string name);
     string path;
-    string files [5];
+    string files [6];
     int    start;
     int    offset;
     bit    at_header;
 
     path  = {case_folder, "/", name, "/"};
-    files = '{"count.hex", "chips.hex", "resp.hex", "expect.hex", "fields.hex"};
+    files = '{"count.hex", "chips.hex", "resp.hex", "expect.hex", "fields.hex", "events.txt"};
     foreach (files[i])
       if (!file_exists({path, files[i]})) begin
         fail($sformatf("case file %s%s is missing", path, files[i]));
@@ -280,6 +380,7 @@ module cgjd_tb;
     $readmemh({path, "resp.hex"}, case_resp);
     $readmemh({path, "expect.hex"}, case_expect);
     $readmemh({path, "fields.hex"}, case_fields);
+    load_events({path, "events.txt"});
 
     beat_count      = int'(case_counts[0]);
     word_count      = int'(case_counts[1]);
@@ -340,8 +441,8 @@ module cgjd_tb;
     if (offset != symbol_count)
       fail($sformatf("case %s: fields.hex implies %0d symbols, count.hex gives %0d", name, offset, symbol_count));
 
-    $display("case %s: %0d fields, %0d chip beats in %0d groups, %0d s_resp words, %0d symbols, %0d errors expected",
-             name, field_count, beat_count, chip_groups, word_count, symbol_count, errors_expected);
+    $display("case %s: %0d fields, %0d chip beats in %0d groups, %0d s_resp words, %0d symbols, %0d errors expected, %0d events",
+             name, field_count, beat_count, chip_groups, word_count, symbol_count, errors_expected, event_count);
   endtask
 
   // A case whose streams split cleanly into its fields
@@ -357,7 +458,8 @@ module cgjd_tb;
     logic        realign;
     int          field;
     int          index;
-    logic [48:0] beat;
+    int          line;
+    logic [56:0] beat;
   } chip_item_t;
 
   chip_item_t  chip_queue[$];
@@ -369,6 +471,7 @@ module cgjd_tb;
   int unsigned chip_random      = 32'h1;
 
   longint chip_beats_taken = 0;
+  int     chip_lines_done  = 0;
   int     chip_taken_field = -1;
   int     chip_taken_index = -1;
   int     chip_next_field  = 0;
@@ -388,6 +491,7 @@ module cgjd_tb;
       end else begin
         chip_taken_field = chip_offer.field;
         chip_taken_index = chip_offer.index;
+        chip_lines_done  = chip_offer.line + 1;
         chip_next_field  = chip_offer.beat[48] ? chip_offer.field + 1 : chip_offer.field;
         if (first_beat_cycle < 0) begin
           first_beat_cycle = core_cycle;
@@ -399,17 +503,26 @@ module cgjd_tb;
       -> chip_beat_event;
     end
 
-  // An upstream that restarts drops its offer and sends one TLAST beat
+  function automatic bit chip_held();
+    return chip_queue.size() != 0 && chip_holds.exists(chip_queue[0].line)
+           && !event_done[chip_holds[chip_queue[0].line]];
+  endfunction
+
+  // An upstream that restarts drops its offer and sends one TLAST beat. In
+  // the directed runs it then goes on with the case, offer included.
   always @(negedge clk_chip) begin
     if (chip_restart) begin
+      if (directed && s_chip_tvalid && !chip_taken && !chip_offer.realign)
+        chip_queue.push_front(chip_offer);
+      else if (!directed)
+        chip_queue.delete();
       chip_restart   = 1'b0;
       chip_align_due = 1'b1;
-      chip_queue.delete();
-      chip_offer     = '{realign: 1'b1, field: -1, index: 0, beat: {1'b1, ALIGN_DATA}};
+      chip_offer     = '{realign: 1'b1, field: -1, index: 0, line: -1, beat: ALIGN_BEAT};
       s_chip_tvalid  = 1'b1;
     end else if (chip_taken || !s_chip_tvalid) begin
       chip_random = xorshift(chip_random);
-      if (chip_queue.size() != 0 && (chip_random % 100) >= chip_gap_percent) begin
+      if (chip_queue.size() != 0 && !chip_held() && (chip_random % 100) >= chip_gap_percent) begin
         chip_offer    = chip_queue.pop_front();
         s_chip_tvalid = 1'b1;
       end else begin
@@ -419,6 +532,7 @@ module cgjd_tb;
     chip_taken   = 1'b0;
     s_chip_tdata = chip_offer.beat[47:0];
     s_chip_tlast = chip_offer.beat[48];
+    s_chip_tuser = chip_offer.beat[56:49];
   end
 
   function automatic bit chip_source_idle();
@@ -432,6 +546,7 @@ module cgjd_tb;
   typedef struct packed {
     int          field;
     int          index;
+    int          line;
     logic        field_end;
     logic [32:0] word;
   } resp_item_t;
@@ -447,6 +562,7 @@ module cgjd_tb;
   int unsigned resp_random      = 32'h2;
 
   longint     resp_words_taken = 0;
+  int         resp_lines_done  = 0;
   int         resp_taken_field = -1;
   int         resp_taken_index = -1;
   logic [7:0] resp_packet_type = 8'h00;
@@ -478,7 +594,7 @@ module cgjd_tb;
       // cycle ahead of its registered status_busy.
       if (resp_boundary) begin
         resp_packet_type = resp_offer.word[31:24];
-      end else if (order_checks && resp_packet_type == 8'h02 && resp_busy_last && resp_busy_before) begin
+      end else if ((order_checks || bank_checks) && resp_packet_type == 8'h02 && resp_busy_last && resp_busy_before) begin
         fail($sformatf("response word %0d of field %0d taken while status_busy is high",
                        resp_offer.index, resp_offer.field));
       end
@@ -491,6 +607,8 @@ module cgjd_tb;
       resp_boundary    = resp_offer.word[32];
       resp_taken_field = resp_offer.field;
       resp_taken_index = resp_offer.index;
+      if (resp_offer.line >= 0)
+        resp_lines_done = resp_offer.line + 1;
       if (resp_offer.field < 0)
         resp_align_due = 1'b0;
       else if (resp_offer.field_end && resp_offer.field < MAX_FIELDS)
@@ -498,6 +616,11 @@ module cgjd_tb;
       -> resp_word_event;
     end
   end
+
+  function automatic bit resp_held();
+    return resp_queue.size() != 0 && resp_holds.exists(resp_queue[0].line)
+           && !event_done[resp_holds[resp_queue[0].line]];
+  endfunction
 
   // After a core reset the upstream drops its packet and sends a null packet.
   // After a chip reset it sends the null packet at the next packet boundary.
@@ -508,15 +631,15 @@ module cgjd_tb;
       resp_align_due = 1'b1;
       resp_boundary  = 1'b1;
       resp_queue.delete();
-      resp_offer     = '{field: -1, index: 0, field_end: 1'b0, word: NULL_PACKET};
+      resp_offer     = '{field: -1, index: 0, line: -1, field_end: 1'b0, word: NULL_PACKET};
       s_resp_tvalid  = 1'b1;
     end else if (resp_taken || !s_resp_tvalid) begin
       resp_random = xorshift(resp_random);
       if (resp_null_due && resp_boundary) begin
         resp_null_due = 1'b0;
-        resp_offer    = '{field: -1, index: 0, field_end: 1'b0, word: NULL_PACKET};
+        resp_offer    = '{field: -1, index: 0, line: -1, field_end: 1'b0, word: NULL_PACKET};
         s_resp_tvalid = 1'b1;
-      end else if (resp_queue.size() != 0 && (resp_random % 100) >= resp_gap_percent) begin
+      end else if (resp_queue.size() != 0 && !resp_held() && (resp_random % 100) >= resp_gap_percent) begin
         resp_offer    = resp_queue.pop_front();
         s_resp_tvalid = 1'b1;
       end else begin
@@ -720,12 +843,12 @@ module cgjd_tb;
   int resp_rule_violations;
   int sym_rule_violations;
 
-  axis_rules #(.WIDTH(49), .NAME("s_chip")) chip_rules (
+  axis_rules #(.WIDTH(57), .NAME("s_chip")) chip_rules (
     .clk        (clk_chip),
     .enable     (checks_on && rst_core_n && rst_chip_n && !chip_restart),
     .valid      (s_chip_tvalid),
     .ready      (s_chip_tready),
-    .payload    ({s_chip_tlast, s_chip_tdata}),
+    .payload    ({s_chip_tuser, s_chip_tlast, s_chip_tdata}),
     .violations (chip_rule_violations)
   );
 
@@ -836,13 +959,13 @@ module cgjd_tb;
 
   task automatic queue_chip_field(int field);
     for (int i = 0; i < chip_group_beats[field]; i++)
-      chip_queue.push_back('{realign: 1'b0, field: field, index: i,
+      chip_queue.push_back('{realign: 1'b0, field: field, index: i, line: chip_group_first[field] + i,
                              beat: case_chips[chip_group_first[field] + i]});
   endtask
 
   task automatic queue_resp_field(int field);
     for (int i = resp_first[field]; i <= resp_last[field]; i++)
-      resp_queue.push_back('{field: field, index: i - resp_first[field],
+      resp_queue.push_back('{field: field, index: i - resp_first[field], line: i,
                              field_end: i == resp_last[field], word: case_resp[i]});
   endtask
 
@@ -869,7 +992,7 @@ module cgjd_tb;
       word = case_resp[resp_first[field] + i];
       if (i == 2)
         word[20] = 1'b0;
-      resp_queue.push_back('{field: field, index: i, field_end: i == 2, word: word});
+      resp_queue.push_back('{field: field, index: i, line: resp_first[field] + i, field_end: i == 2, word: word});
     end
   endtask
 
@@ -888,7 +1011,7 @@ module cgjd_tb;
     for (int i = 0; i < word_count; i++) begin
       if (resp_fields > 0 && field + 1 < resp_fields && i == resp_first[field + 1])
         field++;
-      resp_queue.push_back('{field: field < 0 ? 0 : field, index: 0,
+      resp_queue.push_back('{field: field < 0 ? 0 : field, index: 0, line: i,
                              field_end: field >= 0 && i == resp_last[field], word: case_resp[i]});
     end
   endtask
@@ -936,7 +1059,9 @@ module cgjd_tb;
     while (resp_taken_field != field || resp_taken_index != index);
   endtask
 
-  // Both resets start together and each lasts its own minimum length
+  // Both resets start together and each lasts its own minimum length. In the
+  // directed runs the response source goes on after a core reset with the
+  // rest of its packet, as an upstream that was not reset would.
   task automatic pulse_reset(bit core, bit chip, string label);
     string ports;
     ports = core && chip ? "rst_core_n and rst_chip_n" : core ? "rst_core_n" : "rst_chip_n";
@@ -947,9 +1072,9 @@ module cgjd_tb;
     if (chip)
       rst_chip_n = 1'b0;
     chip_restart = 1'b1;
-    if (core)
+    if (core && !directed)
       resp_restart = 1'b1;
-    else
+    else if (!core)
       resp_null_due = 1'b1;
     fork
       begin
@@ -986,27 +1111,29 @@ module cgjd_tb;
     first_beat_cycle = -1;
   endtask
 
-  // A field cut by a chip reset leaves its configuration waiting, and a field
-  // complete at the port can still be lost in the crossing. Chip fields are
-  // therefore added, while the block is quiet, until every configuration has
-  // its output.
-  task automatic complete_after_chip_reset(int target, int spare_field, string label);
-    int added;
-    added = 0;
-    while (out_field < target) begin
+  // A chip reset loses the end of the chip stream: the field it cuts, the
+  // fields after it, and a field whose last beat was taken too shortly
+  // before it. Once the block is quiet, the fields not yet out are therefore
+  // those of the configurations still waiting, and their chips are sent
+  // again in order, each with its configuration's number. Sending the
+  // chips of a later field first would have the waiting configuration
+  // discarded as the older one.
+  task automatic resend_after_chip_reset(int target, int fields, int resend_from, string label);
+    int first;
+    forever begin
       wait_cycles(256);
-      if (core_cycle - activity_cycle >= longint'(QUIET_CYCLES) && chip_source_idle() && out_field < target) begin
-        if (added == 2) begin
-          fail($sformatf("%s: %0d of %0d fields out after two chip fields were added", label, out_field, target));
-          return;
-        end
-        $display("%s: block quiet with %0d fields missing, one chip field added", label, target - out_field);
-        queue_chip_field(spare_field);
-        added++;
-        chip_fields_added++;
-        activity_cycle = core_cycle;
-      end
+      if (core_cycle - activity_cycle >= longint'(QUIET_CYCLES) && chip_source_idle())
+        break;
     end
+    first = fields - (target - out_field);
+    if (first < resend_from) begin
+      chip_fields_added += resend_from - first;
+      $display("%s: block quiet with %0d fields missing, %0d lost after their last beat was taken",
+               label, target - out_field, resend_from - first);
+    end
+    for (int f = first; f < fields; f++)
+      queue_chip_field(f);
+    wait_fields(target);
   endtask
 
   task automatic end_episode(int target, string label);
@@ -1019,7 +1146,7 @@ module cgjd_tb;
   // One reset during traffic, then recovery. The trigger is a chip beat, a
   // response word (trigger_word >= 0) or a delay (trigger_cycles >= 0).
   // After a core reset one field is sent again. After a chip reset the
-  // chips of every field not yet complete at the port are sent again.
+  // chips of every field not yet out are sent again once the block is quiet.
   task automatic reset_episode(bit core, bit chip, int fields, int trigger_field, int trigger_beat,
                                int trigger_word, int trigger_cycles, real delay_ns, string label);
     int target;
@@ -1046,9 +1173,7 @@ module cgjd_tb;
       queue_fields(0, 1);
       wait_fields(target);
     end else begin
-      for (int f = resend_from; f < fields; f++)
-        queue_chip_field(f);
-      complete_after_chip_reset(target, fields - 1, label);
+      resend_after_chip_reset(target, fields, resend_from, label);
     end
     end_episode(target, label);
   endtask
@@ -1228,6 +1353,62 @@ module cgjd_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
+  // One event of events.txt. A core reset must find the chip source at its
+  // boundary and the block idle, since the case decodes the streams on
+  // either side of the reset apart.
+  task automatic run_event(int index);
+    string label;
+    case (event_kind[index])
+      // The gates loop on events, because a wait () in forked calls of this
+      // task saw another call's arguments in the simulator.
+      EVENT_HOLD: begin
+        if (event_gate[index] == "chips")
+          while (chip_lines_done <= event_after[index])
+            @(chip_beat_event);
+        else if (event_gate[index] == "resp")
+          while (resp_lines_done <= event_after[index])
+            @(resp_word_event);
+        else
+          while (out_field < event_after[index])
+            @(field_done_event);
+        wait_cycles(event_cycles[index]);
+        label = $sformatf("hold of %s line %0d released", event_stream[index], event_line[index]);
+      end
+      EVENT_CHIP_RESET: begin
+        do
+          @(chip_beat_event);
+        while (chip_offer.line != event_line[index]);
+        #1.0;
+        label = $sformatf("chip reset after chips line %0d", event_line[index]);
+        pulse_reset(1'b0, 1'b1, label);
+      end
+      default: begin
+        do
+          @(resp_word_event);
+        while (resp_offer.line != event_line[index]);
+        #1.0;
+        label = $sformatf("core reset after resp line %0d", event_line[index]);
+        if (chip_lines_done != event_after[index] || (s_chip_tvalid && !chip_offer.realign))
+          fail($sformatf("%s: chips taken up to line %0d, the case needs %0d and no beat offered",
+                         label, chip_lines_done, event_after[index]));
+        if (status_busy !== 1'b0)
+          fail($sformatf("%s: status_busy is high, the case needs the block idle", label));
+        pulse_reset(1'b1, 1'b0, label);
+      end
+    endcase
+    event_done[index] = 1'b1;
+    $display("event %0d at %0.3f ns: %s, chips lines taken %0d, resp lines taken %0d, fields out %0d",
+             index, $realtime, label, chip_lines_done, resp_lines_done, out_field);
+  endtask
+
+  task automatic start_events();
+    for (int i = 0; i < event_count; i++)
+      fork
+        automatic int index = i;
+        run_event(index);
+      join_none
+  endtask
+
   task automatic run_stream(string prefix, bit figures);
     order_checks = case_splits() && errors_expected == 0;
     start_up();
@@ -1235,6 +1416,24 @@ module cgjd_tb;
     wait_fields(output_fields);
     wait_quiet(QUIET_CYCLES);
     report_fields(prefix, figures);
+  endtask
+
+  // Both streams of a directed case at once, shaped by its events, with
+  // every expected field and the case's status_error count checked
+  task automatic run_directed(string prefix);
+    directed       = 1'b1;
+    bank_checks    = 1'b1;
+    errors_allowed = errors_expected;
+    step           = prefix;
+    start_up();
+    start_events();
+    queue_whole_case();
+    wait_fields(output_fields);
+    wait_quiet(QUIET_CYCLES);
+    for (int i = 0; i < event_count; i++)
+      if (!event_done[i])
+        fail($sformatf("event %0d of the case never took place", i));
+    report_fields(prefix, 1'b0);
   endtask
 
   // Random gaps on every stream, a long symbol stall across a field boundary,
@@ -1434,6 +1633,9 @@ module cgjd_tb;
       "corners":     begin case_name = "corners";  watchdog_ns = 8.0e6; end
       "errors":      begin case_name = "errors";   watchdog_ns = 5.0e6; end
       "early":       begin case_name = "early";    watchdog_ns = 1.0e6; end
+      "responses":   begin case_name = "responses"; watchdog_ns = 3.0e6; end
+      "pairing":     begin case_name = "pairing";  watchdog_ns = 2.0e6; end
+      "resync":      begin case_name = "resync";   watchdog_ns = 2.0e6; end
       "stalls":      begin case_name = "repeat";   watchdog_ns = 8.0e6; end
       "reset_core",
       "reset_chip",
@@ -1481,6 +1683,9 @@ module cgjd_tb;
         run_stream("errors", 1'b0);
       end
       "stalls":   run_stalls();
+      "responses",
+      "pairing",
+      "resync":   run_directed(test_name);
       default:    run_resets();
     endcase
 
