@@ -38,7 +38,7 @@ set core_clock [at_mean_arrival clk_core]
 set chip_clock [at_mean_arrival clk_chip]
 
 # Received chips
-set chip_in  [get_ports {s_chip_tdata[*] s_chip_tvalid s_chip_tlast}]
+set chip_in  [get_ports {s_chip_tdata[*] s_chip_tuser[*] s_chip_tvalid s_chip_tlast}]
 set chip_out [get_ports s_chip_tready]
 set_input_delay  {*}$chip_clock -max 9.8 $chip_in
 set_input_delay  {*}$chip_clock -min 0.0 $chip_in

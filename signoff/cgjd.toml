@@ -113,7 +113,7 @@ reason = "Gray-coded pointers of the chip-rate FIFO, two stages of sync_cell eac
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress.u_chip_fifo.entries[*].stored"]
-to     = ["u_ingress.u_chip_fifo.beat_data", "u_ingress.u_chip_fifo.beat_last"]
+to     = ["u_ingress.u_chip_fifo.beat_data", "u_ingress.u_chip_fifo.beat_last", "u_ingress.u_chip_fifo.beat_user"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"
 
 [[crossing]]
