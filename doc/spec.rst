@@ -172,6 +172,12 @@ mostly in the exponent choice and aligned-add arithmetic of *Arithmetic*
 that the first estimate did not size. No function was cut or added to
 reach a size.
 
+The RTL is frozen. It synthesizes to 74,557 cells, 72,399 of them
+without buffers and ties and 11,346 of them flops, and section 7.4
+derives the outline from it.
+A change of the RTL after the freeze needs a reason from a report, a
+review or a failing test, and is recorded with that reason in *Runs*.
+
 3.2 Turnaround
 --------------
 
@@ -284,7 +290,7 @@ Clocks, resets and test                     \            west
 The outline is long and narrow, about 4.5:1, between the channel
 estimator to the north and the symbol decoder to the south, with a
 standard-cell utilization of 54% at RTL freeze. It is derived in section
-7.4 and never grows. The macros stand in three rows along the long axis,
+7.4, fixed at 4,094.88 x 910.98 um (core) and never grows. The macros stand in three rows along the long axis,
 each with a keep-out of 20 um on its pin edge and 10 um elsewhere.
 
 - Row S, on the south edge, mirrored so that the pins face north. From
@@ -336,25 +342,34 @@ north-west corner.
 
 The outline is set from the synthesized cell area with every flop counted
 at its scan twin's area, held at 54% utilization, plus the macros and the
-part of their keep-outs inside the core, at an aspect of about 4.5:1. The
-trial netlist gives the figures in the following table (*Floorplan and
-placement*). They are fixed at RTL freeze, which has not been declared.
+part of their keep-outs inside the core, at an aspect of about 4.5:1. It
+was derived from the netlist of the frozen RTL (74,557 cells, 11,346
+flops) and is fixed. The floorplan script uses the fixed figures and
+reports the derived ones beside them for comparison.
 
-=========================================  ===================
-Quantity                                   Trial value
-=========================================  ===================
-Cell area with scan flops                  1,309,189 um2
-Cell area over 0.54                        2,424,425 um2
+The derivation is given in the following table.
+
+=========================================  ===========================
+Quantity                                   Value at RTL freeze
+=========================================  ===========================
+Cell area with scan flops                  1,318,802 um2
+Cell area over 0.54                        2,442,226 um2
 Macro area, 14 SRAMs                       1,040,437 um2
 Keep-out area inside the core              243,234 um2
-Core                                       4,085.28 x 910.98 um
-Die                                        4,094.88 x 918.54 um
-Row M lower edge above the core's south    544.32 um
-Lane strip, north strip heights            384.05 um, 100.59 um
-=========================================  ===================
+Core area needed                           3,725,897 um2
+Width, sqrt(4.5 x area), to 0.48 um sites  4,094.88 um
+Height, area over width, to 3.78 um rows   910.98 um (241 rows)
+Core                                       4,094.88 x 910.98 um, 3,730,354 um2
+Die, 4.80 um and 3.78 um margins           4,104.48 x 918.54 um, 3,770,129 um2
+Aspect of the core                         4.50
+Row M lower edge above the core's south    540.54 um
+Lane strip, north strip heights            381.39 um, 103.25 um
+=========================================  ===========================
 
 Row M's height shares the space between the rows in proportion to the two
-strips' cell areas (79.2% in the lane strip).
+strips' cell areas (78.7% in the lane strip). The free core area outside
+macros and keep-outs is 2,446,683 um2, so the frozen netlist fills 53.9%
+of it before scan stitching, the clock tree and repair.
 
 8 Sign-off names and targets
 ============================

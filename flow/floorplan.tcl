@@ -134,6 +134,13 @@ set width   [tcl::mathfunc::max $width $width_s $width_m $width_n]
 set width   [expr {ceil($width / $site_width) * $site_width}]
 set height  [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# The outline was fixed at RTL freeze from the derivation above, and
+# never grows. The derived figures stay in the report for comparison.
+set derived_width  $width
+set derived_height $height
+set width          4094.88
+set height         910.98
+
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
 set core_x1 [expr {$core_x0 + $width}]
@@ -316,7 +323,9 @@ puts $report "  north strip units         [format %12.1f [dict get $strip_area n
 puts $report "macro area                  [format %12.1f $macro_area] um2"
 puts $report "keep-out area in the core   [format %12.1f $keepout_area] um2"
 puts $report "core area needed            [format %12.1f $core_area] um2"
-puts $report "core                        [format %8.2f $width] x [format %.2f $height] um"
+puts $report "derived core                [format %8.2f $derived_width] x [format %.2f $derived_height] um"
+puts $report "core, fixed at RTL freeze   [format %8.2f $width] x [format %.2f $height] um"
+puts $report "utilization of the free area [format %11.1f [expr {100.0 * $cell_area / ($width * $height - $macro_area - $keepout_area)}]] %"
 puts $report "aspect                      [format %12.2f [expr {$width / $height}]]"
 puts $report "lane band                   [format %12.2f $lane_band] um"
 puts $report "north band                  [format %12.2f [expr {$band - $lane_band}]] um"
