@@ -190,3 +190,75 @@ the design as stated. They have not had a review of their own.
      - None needed at LANES = 4. Any change of the step-size unit or of
        the exponent choice after alpha must keep its cycle count.
      - Testbench figure ``turnaround_cycles`` in the workload run.
+
+3 Findings from a second review of the plan
+===========================================
+
+A second reading of the plan against the requirements gave the following
+cases. Each held for the plan's text. The specification settled them as
+stated, and the last column names the run that shows each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - serious
+     - Responses are written as they arrive into the one set of banks, so
+       the next field's response packet overwrites the taps of the field
+       being solved.
+     - A response header is held at the port while a field is solved or
+       output (*Interface*, section 4.4).
+     - Testbench run ``responses`` (set B offered while field 0 solves),
+       and the assertion that no payload word is taken while busy.
+   * - DR-21
+     - serious
+     - Fields pair with configurations by order alone, so a chip field
+       dropped for a bad TLAST or a chip reset, or a rejected
+       configuration, shifts every later field onto another field's
+       configuration without an error.
+     - A field number on s_chip_tuser and in the configuration header. The
+       older of an unmatched pair is discarded with status_error
+       (*Interface*, section 5).
+     - Testbench run ``pairing`` (early TLAST, chip reset inside a field,
+       rejected configuration, numbers wrapping through 255).
+   * - DR-22
+     - serious
+     - A valid flag left by the previous field lets a field that asks for
+       new responses start before its own response packet.
+     - A configuration that asks for new responses is ready only when a
+       packet has ended well after it was taken (*Interface*, section 4.4).
+     - Testbench run ``responses`` (set C 5,000 cycles after the
+       configuration of a buffered field).
+   * - DR-23
+     - serious
+     - Reused responses are addressed by rank, so reuse under another mask
+       applies them to the wrong codes.
+     - Reuse under a mask other than the one the set was loaded with is
+       rejected with status_error (*Interface*, section 4.4), and the
+       field's chips are then discarded by its field number.
+     - Testbench run ``responses`` (reuse under 0x00F0 of a set loaded
+       under 0x00FF).
+   * - DR-24
+     - minor
+     - After a core reset the parser cannot tell the rest of a packet from
+       a new header, so tap data can load a false configuration.
+     - After every core reset s_resp is dropped up to and including the
+       next TLAST, and the upstream aligns with a null packet
+       (*Interface*, section 7).
+     - Testbench run ``resync`` (the cut packet ends in a legal
+       configuration).
+   * - DR-25
+     - minor
+     - A field that ends after its initial pass (rho = 0) outputs the x
+       left in vec_x by the previous field.
+     - An x tracker, clear at field start, makes the output pass use zero
+       for x until the first fused update (*Arithmetic*, section 7).
+     - Testbench run ``responses`` (all-zero field after a nonzero cap-2
+       field). No fault narrower than one that also changes other fields
+       was seen to fail it.
