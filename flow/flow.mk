@@ -210,6 +210,12 @@ $(FLOW_DIR)/8_route.spef: $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 	@test -f $@
 
+# SRAM input hold and the vec_p and vec_q paths on the routed layout
+.PHONY: review-paths
+review-paths: $(FLOW_DIR)/final.odb flow/review_paths.tcl
+	$(call logged,$(ROUTER) flow/review_paths.tcl,review_paths)
+	@cat $(FLOW_DIR)/reports/review_paths.rpt
+
 # ---------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------
