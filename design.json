@@ -66,10 +66,7 @@
       "+test=early",
       "+test=errors",
       "+test=stalls +seed=7",
-      "+test=reset_core",
-      "+test=reset_chip",
-      "+test=reset_both",
-      "+test=reset_sweep",
+      "+test=resets",
       "+test=responses",
       "+test=pairing",
       "+test=resync"

@@ -370,11 +370,9 @@ The runs are listed in the following table.
                             time, and again from before the first symbol of field 2 until
                             m_sym_tvalid has risen. The configuration of field 3 is sent 2,000
                             cycles after its chips are complete
-   reset_core   repeat      rst_core_n alone in mid-traffic (section 3.6)
-   reset_chip   repeat      rst_chip_n alone in mid-traffic
-   reset_both   repeat      both resets together at the same points, then four resets of random
-                            kind at random times
-   reset_sweep  repeat      each kind of reset swept over a crossing transfer
+   resets       repeat      rst_core_n alone, rst_chip_n alone and both together in mid-traffic,
+                            four resets of random kind at random times, then each kind swept
+                            over a crossing transfer (section 3.6)
    responses    responses   both streams at once, shaped by the case's holds (section 3.8)
    pairing      pairing     both streams at once, shaped by the case's holds and chip reset
    resync       resync      both streams at once, with the case's core reset
@@ -385,8 +383,9 @@ The runs are listed in the following table.
 
 The fields of the repeat case are identical, so every field that leaves
 the detector must equal the first field of the case, whichever fields a
-reset has discarded. Each reset run starts and ends with one field
-without a reset, and between them runs episodes of one reset each. An
+reset has discarded. The resets run starts and ends with one field
+without a reset, and between them runs episodes of one reset each, in
+the order of the runs table. An
 episode offers one or two fields, asserts the reset after a chosen
 transfer, lets the sources restart, and sends again what the reset lost:
 
@@ -444,7 +443,7 @@ step-size unit took a negative delta for a nonzero one (saturated symbols
 in the second field) and when the sequencer missed the early end (first
 symbol 15,901 cycles after the rise of status_busy instead of at most
 8,648). The held-symbol check failed in every run when m_sym_tdata lost
-its reset, and in ``reset_core`` also from a start of zeros.
+its reset, and in the core reset episodes also from a start of zeros.
 
 3.8 Directed runs
 -----------------

@@ -30,7 +30,7 @@ BENCH_ALL     = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES)
 # ===============================================================
 
 BENCH_RUNS = workload quarter idle masks corners early errors stalls \
-             reset_core reset_chip reset_both reset_sweep \
+             resets \
              responses pairing resync
 
 BENCH_ARGS_stalls = +test=stalls +seed=7

@@ -1591,20 +1591,13 @@ module cgjd_tb;
     setup_pattern();
     start_up();
     clean_pass(1);
-    case (test_name)
-      "reset_core": reset_points(1'b1, 1'b0, "core");
-      "reset_chip": reset_points(1'b0, 1'b1, "chip");
-      "reset_both": begin
-        reset_points(1'b1, 1'b1, "both");
-        random_resets();
-      end
-      "reset_sweep": begin
-        reset_chain(1'b1, 1'b0, "core");
-        reset_chain(1'b1, 1'b1, "both");
-        reset_sweep_chip();
-      end
-      default: ;
-    endcase
+    reset_points(1'b1, 1'b0, "core");
+    reset_points(1'b0, 1'b1, "chip");
+    reset_points(1'b1, 1'b1, "both");
+    random_resets();
+    reset_chain(1'b1, 1'b0, "core");
+    reset_chain(1'b1, 1'b1, "both");
+    reset_sweep_chip();
     clean_pass(1);
   endtask
 
@@ -1637,10 +1630,7 @@ module cgjd_tb;
       "pairing":     begin case_name = "pairing";  watchdog_ns = 2.0e6; end
       "resync":      begin case_name = "resync";   watchdog_ns = 2.0e6; end
       "stalls":      begin case_name = "repeat";   watchdog_ns = 8.0e6; end
-      "reset_core",
-      "reset_chip",
-      "reset_both",
-      "reset_sweep": begin case_name = "repeat";   watchdog_ns = 20.0e6; end
+      "resets":      begin case_name = "repeat";   watchdog_ns = 60.0e6; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
