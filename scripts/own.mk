@@ -66,6 +66,34 @@ reset-x-bad:
 	@echo "the reset check refused the copy without the skid reset in every order"
 
 # ===============================================================
+# Clock insertion delay and skew
+# ===============================================================
+
+# The specification's target: at most 3.0 ns to every sink, SRAM clock
+# pins included, at the slow corner on the routed design
+INSERTION_MAX_NS = 3.0
+TREE_DIR         = $(CHECK_DIR)/clock_tree
+INSERTION_REPORT = $(FLOW_DIR)/reports/final_insertion.rpt
+
+.PHONY: clock-tree clock-tree-bad
+
+clock-tree: $(FLOW_DIR)/final.odb
+	@mkdir -p $(TREE_DIR)
+	@python3 scripts/clock_tree.py $(INSERTION_REPORT) --max-ns $(INSERTION_MAX_NS) > $(TREE_DIR)/final.txt; \
+	    code=$$?; cat $(TREE_DIR)/final.txt; exit $$code
+
+# The report with one SRAM clock pin 0.1 ns over the limit must fail.
+clock-tree-bad: $(FLOW_DIR)/final.odb
+	@mkdir -p $(TREE_DIR)
+	awk 'NR > 1 && $$3 == "sram" && !done { $$4 = sprintf("%.3f", $(INSERTION_MAX_NS) + 0.1); done = 1 } { print }' \
+	    $(INSERTION_REPORT) > $(TREE_DIR)/late_sram.rpt
+	@if python3 scripts/clock_tree.py $(TREE_DIR)/late_sram.rpt --max-ns $(INSERTION_MAX_NS) > $(TREE_DIR)/bad.txt; then \
+	    cat $(TREE_DIR)/bad.txt; echo "the insertion check passed an SRAM clock pin over the limit"; exit 1; \
+	fi
+	@grep '^FAIL' $(TREE_DIR)/bad.txt
+	@echo "the insertion check refused the report with a late SRAM clock pin"
+
+# ===============================================================
 # Clock-gated flop share
 # ===============================================================
 
