@@ -65,8 +65,10 @@ that covers the finding, and says where that is still open.
        reset and clears the chains.
      - test_mode selects the reset port in place of every reset
        synchronizer's output. Sign-off holds it by case analysis.
-     - Scan shift simulation through every chain on the routed netlist
-       (open until the chains are stitched).
+     - ``make scan-shift-final``: all eight chains of the routed netlist
+       shift their pattern with test_mode = 1 and both resets held off,
+       and ``make scan-shift-bad`` fails a cut chain (*Layout of the
+       frozen RTL with field numbers*).
    * - DR-6
      - serious
      - Field boundaries are lost after a reset of one domain or a bad
@@ -97,14 +99,18 @@ that covers the finding, and says where that is still open.
        860 pins would cost over a thousand delay cells.
      - SRAM clock pins tapped about 0.9 ns early. Falling-edge input
        registers are the fallback.
-     - Sign-off hold at slow and fast corners with the count of hold
-       buffers (open until the clock tree is built).
+     - ``make review-paths`` on the routed layout: hold slack at the
+       3,152 SRAM signal inputs +0.261 ns slow and +0.131 ns fast, with
+       1,255 hold cells. Sign-off slack passes hold in both modes at the
+       slow, typical and fast corners (*Whole sign-off run*).
    * - DR-10
      - minor
      - Row S order x, r, p, q put vec_q up to 1,300 um from the
        inner-product unit.
      - Row S ordered vec_x, vec_p, vec_q, vec_r.
-     - Placed timing of the vec_p and vec_q paths in *Runs*.
+     - ``make review-paths`` on the routed layout: setup slack of at
+       least +2.126 ns (slow) on the paths from and into vec_p and vec_q
+       (*Layout of the frozen RTL with field numbers*).
    * - DR-11
      - minor
      - Chips 352 to 366 are visited only at taps 16 to 30, so a
@@ -133,9 +139,10 @@ that covers the finding, and says where that is still open.
        flops between their clock edges.
      - The far side takes the other domain's reset through a synchronizer
        of both edges. Only s_chip_tready is cleared at once.
-     - Testbench reset runs at the minimum lengths in each cycle of a
-       crossing transfer. Crossings check of the sign-off (open until the
-       first routed sign-off run).
+     - Testbench run ``resets`` at the minimum lengths (97.7 ns core,
+       30.1 ns chip) in each cycle of a crossing transfer. The sign-off
+       crossings check passes on the routed layout (*Whole sign-off
+       run*).
 
 2 Findings from the trial netlist
 =================================

@@ -488,7 +488,10 @@ following table.
 
 The masks differ from field to field in the pairing case (0x0180, 0x2004,
 0x0003 and 0x0440) and the caps differ where a mask repeats, so that a
-field paired with another field's configuration gives other symbols. The
+field paired with another field's configuration gives other symbols.
+The field numbered 0 in the pairing case has sigma^2 = 3 (mantissa 0xC00000, exponent
+1), so the first payload word of its configuration has 0x01 in bits 31:24
+and would be taken for a header by a parser that decoded every word. The
 logs of the runs show the preconditions. In responses, 1,477 chip beats
 (four fields and the FIFO) had been taken when field 2's configuration was
 released, and field 2's busy time began after set C. In resync, the

@@ -378,7 +378,10 @@ def pairing(builder, rng):
     builder.lost(rejected, cap=0)
     builder.case.errors += 3
 
+    # sigma^2 = 3 puts 0x01 in the top byte of the configuration's first
+    # payload word, which a parser must not take for a header
     last, _, last_channel = make_field(rng, 0x0440, 3, snr_db=SNR_DB)
+    last.sigma_mantissa, last.sigma_exponent = 0xC00000, 1
     builder.add(last)
     builder.add(reuse(rng, 0x0440, 1, last_channel))
 
