@@ -14,17 +14,18 @@ The project's own checks cover the targets that the sign-off command
 does not measure: control outputs known after each reset, the share of
 flops behind clock gates, idle standard-cell power and quarter-load
 power. They are make targets in ``scripts/own.mk``, which reads the
-command lines from ``tools/own.mk``. The runs below used the RTL and
-testbench of commit 597781b and the netlists of the following table,
-named by the first 16 digits of their SHA-256. The final layout was
-built before the scan-stitch change of commit 0ee80cc.
+command lines from ``tools/own.mk``. The runs below used the frozen RTL
+and the testbench of commit 964b1df, and the netlists of the following
+table, named by the first 16 digits of their SHA-256. The final layout is
+the one of *Layout of the frozen RTL with field numbers*, built from
+commit 6c174d8.
 
 ========================  ===============================  ================
 Netlist                   File                             SHA-256
 ========================  ===============================  ================
-Synthesized               ``build/synth/cgjd.v``           bbac5ae4140a313d
-Final routed, netlist     ``build/flow/final.v``           3d1cdfd06f1bcddb
-Final routed, layout      ``build/flow/final.def``         a85496fb3241815b
+Synthesized               ``build/synth/cgjd.v``           d46f277c090da86a
+Final routed, netlist     ``build/flow/final.v``           8923f54e2db5f36a
+Final routed, layout      ``build/flow/final.def``         f0d143e88d59f228
 ========================  ===============================  ================
 
 The figures are summarized in the following table.
@@ -33,12 +34,13 @@ The figures are summarized in the following table.
 Target                                      Limit           Measured      Result
 ==========================================  ==============  ============  =======
 Control outputs known after each reset      no unknown      0 unknown     pass
-Flops behind clock gates                    at least 90%    99.58%        pass
-Idle standard-cell power                    at most 15%     6.26%         pass
-Quarter-load power, SRAMs included          at most 40%     35.84%        pass
+Clock insertion delay, slow, every sink     at most 3.0 ns  2.492 ns      pass
+Flops behind clock gates                    at least 90%    99.59%        pass
+Idle standard-cell power                    at most 15%     5.83%         pass
+Quarter-load power, SRAMs included          at most 40%     35.52%        pass
 ==========================================  ==============  ============  =======
 
-The two power figures are percentages of full-load power, 62.092 mW, and
+The two power figures are percentages of full-load power, 61.967 mW, and
 come from the final routed netlist.
 
 2 Reset from an unknown state
@@ -96,9 +98,9 @@ following table.
 =============================================  =====  ======  =======  ======
 Netlist                                        Gates  Flops   Gated    Share
 =============================================  =====  ======  =======  ======
-Synthesized                                    172    11,226  11,179   99.58%
-Final routed                                   172    11,226  11,179   99.58%
-Final, every lane flop clocked from clk_core   172    11,226  6,347    56.54%
+Synthesized                                    173    11,346  11,299   99.59%
+Final routed                                   173    11,346  11,299   99.59%
+Final, every lane flop clocked from clk_core   173    11,346  6,467    57.00%
 =============================================  =====  ======  =======  ======
 
 The 47 ungated flops are 28 in the ingress, 5 in the sequencer and one
@@ -107,10 +109,35 @@ clk_core and 12 from clk_chip. The last netlist is a copy in which a
 sed script has rewired every lane flop's clock pin, and the check fails
 on it as it must.
 
-4 Power
+4 Clock insertion delay
+=======================
+
+``scripts/clock_tree.py`` reads the arrival report of the final stage,
+which gives the late arrival at the slow corner of every register and
+SRAM clock pin on the routed design with its extracted wires, and fails
+when any sink is later than 3.0 ns. Every line of the report must parse.
+The results of ``make clock-tree`` are given in the following table. The
+skew is the spread of the registers' arrivals.
+
+========  ======  =====  ========  =========  ========  =========
+Clock     Sinks   SRAMs  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+========  ======  =====  ========  =========  ========  =========
+clk_core  10,824  14     1.452     2.322      2.492     0.298
+clk_chip  536     0      0.993     1.023      1.042     0.049
+========  ======  =====  ========  =========  ========  =========
+
+The earliest clk_core sinks are the SRAM clock pins, tapped about 0.9 ns
+ahead of the registers. ``make clock-tree-bad`` raises the first SRAM
+clock pin of a copy of the report to 3.1 ns, and the check fails on it:
+
+::
+
+    FAIL  clk_core insertion 3.100 ns at chprod0.u_macro/A_CLK (sram) against at most 3.000 ns
+
+5 Power
 =======
 
-4.1 Method
+5.1 Method
 ----------
 
 ``make power`` runs the testbench on a copy of the final netlist in the
@@ -141,20 +168,20 @@ quarter    579.032         1,414,786.107   1,414,207.075
 idle       1,311.891       151,671.891     150,360.000
 =========  ==============  ==============  ==============
 
-4.2 Results
+5.2 Results
 -----------
 
 The power of each window by group is given in the following table, in
-mW. Every one of the 315,320 pins had its activity from the simulation.
+mW. Every one of the 315,856 pins had its activity from the simulation.
 
 ==============  ==========  ==========  ==========
 Group           Workload    Quarter     Idle
 ==============  ==========  ==========  ==========
-Sequential          28.419      31.518       0.231
-Combinational       17.589      18.501       0.009
-Clock               12.944      13.884       3.648
+Sequential          28.693      31.762       0.231
+Combinational       17.840      18.818       0.009
+Clock               12.295      13.178       3.372
 SRAMs                3.142       4.899       0.002
-Total               62.092      68.798       3.890
+Total               61.967      68.653       3.614
 ==============  ==========  ==========  ==========
 
 The figures against full load are given in the following table.
@@ -162,16 +189,16 @@ The figures against full load are given in the following table.
 =========================================  ============  ==============  =======
 Figure                                     Value (mW)    Of full load    Limit
 =========================================  ============  ==============  =======
-Full load, workload window                 62.092        100%            \
-Idle, standard cells (total less SRAMs)    3.888         6.26%           15%
-Quarter load, subframe average             22.251        35.84%          40%
+Full load, workload window                 61.967        100%            \
+Idle, standard cells (total less SRAMs)    3.612         5.83%           15%
+Quarter load, subframe average             22.012        35.52%          40%
 =========================================  ============  ==============  =======
 
 The quarter window draws more than the workload's average, because with
 four codes the block is busy for the whole window (188,109 cycles), its
 SRAMs draw 4.899 mW against 3.142 mW, and the workload's subframe holds
 61,367 idle cycles after its six fields. In idle the clock network takes
-93.8% of the power: the trunk and local trees up to the clock gates run
+93.3% of the power: the trunk and local trees up to the clock gates run
 in every cycle, and the gated clocks stop. The SRAMs draw no internal power in idle because no macro is
 enabled.
 
@@ -180,10 +207,10 @@ fails on both, as it must:
 
 ::
 
-    FAIL  idle standard-cell power 6.26 % of full load against at most 1 %
-    FAIL  quarter-load power 35.84 % of full load against at most 5 %
+    FAIL  idle standard-cell power 5.83 % of full load against at most 1 %
+    FAIL  quarter-load power 35.52 % of full load against at most 5 %
 
-4.3 Findings
+5.3 Findings
 ------------
 
 Three problems were found while the power flow was brought up. The
@@ -225,11 +252,12 @@ gap. The workload's activity covers 4,999,469.854 ns with all 1,330,000
 clk_core edges of the window. The figures above come from a clean
 ``make power`` run after these fixes.
 
-4.4 Speed
+5.4 Speed
 ---------
 
-The simulation speeds of that run on the final netlist, one thread a
-job and three jobs at once, are given in the following table. The whole 665,000-cycle window was
+The simulation speeds of the first clean run, on the final netlist of an
+earlier layout, one thread a job and three jobs at once, are given in
+the following table. The whole 665,000-cycle window was
 simulated for full load, so no window was shortened.
 
 =============================  =========  ===========  =================
@@ -242,9 +270,9 @@ workload, activity             5,000 us   58 min 19 s  190
 
 Recording activity slows the simulator about thirteen times. With three
 jobs, ``make power`` took 64 minutes, set by the workload's activity
-run.
+run. The run of this record took 75 minutes beside the sign-off run.
 
-5 Not checked
+6 Not checked
 =============
 
 - The reset check starts only from the all-unknown state and from the
@@ -254,7 +282,7 @@ run.
   A chip reset alone never meets the unknown start state, because it
   leaves the core's state as it is by design.
 - The gated-flop count is structural. A gate whose enable is always
-  high still counts as gating, and the enables are not judged. The two
+  high still counts as gating, and the enables are not judged. The three
   lockup latches and the SRAM clock pins are not flops and are not
   counted.
 - Power is at the typical corner only, which is the sign-off's default.
@@ -266,8 +294,6 @@ run.
 - The quarter load is one run of six fields of four codes with the
   window ending at the sixth field's last symbol. The rest of the
   subframe is taken from the idle run's 20,000 cycles.
-- One net (driven by rebuffer6476/X) has no extracted wire and is timed
-  as bare pins.
-- The final layout predates commit 0ee80cc's scan-stitch change, and
-  the figures must be repeated on the layout that the next flow run
-  writes (``make power`` copies it when it is newer).
+- The insertion check reads the final stage's arrivals, which rest on
+  one nominal extraction at the slow corner's cells. Sign-off's clocks
+  check measures latency and skew with its own extraction.
