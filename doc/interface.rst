@@ -282,8 +282,9 @@ Reset           Effect                                                          
 rst_core_n      discards the field in progress, the chips held in both          4 clk_chip
                 buffers, the waiting configuration and the responses-valid      periods (97.7 ns)
                 flag, and both sides of the crossing FIFO
-rst_chip_n      discards the partly received field and both sides of the       4 clk_core
-                crossing FIFO. A field in progress and full buffers are kept    periods (30.1 ns)
+rst_chip_n      discards the partly received field and both sides of            4 clk_core
+                the crossing FIFO. A field in progress and full buffers are     periods (30.1 ns)
+                kept
 ==============  ==============================================================  ================
 
 The minimum length lets the far side's synchronizer (two stages) see the

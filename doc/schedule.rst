@@ -233,19 +233,19 @@ the core's own measurement of the bus and memory events in the top-level
 testbench runs workload (16 codes) and quarter (4 codes), and every one of
 them equals its formula above.
 
-====================================  ==============  ==============
-Figure                                n = 16          n = 4
-====================================  ==============  ==============
-S_f, S_a                              16, 16          6, 4
-Forward F                             5,645           2,123
-Adjoint A                             5,636           1,412
-Turnaround T                          35              35
-Residual R                            368             104
-Iteration                             11,684          3,674
-Initial pass I                        5,658           1,434
-Field of 8 iterations (busy)          99,575          30,941
-Six fields, first beat to last symbol 603,633         188,109
-====================================  ==============  ==============
+======================================  ==============  ==============
+Figure                                  n = 16          n = 4
+======================================  ==============  ==============
+S_f, S_a                                16, 16          6, 4
+Forward F                               5,645           2,123
+Adjoint A                               5,636           1,412
+Turnaround T                            35              35
+Residual R                              368             104
+Iteration                               11,684          3,674
+Initial pass I                          5,658           1,434
+Field of 8 iterations (busy)            99,575          30,941
+Six fields, first beat to last symbol   603,633         188,109
+======================================  ==============  ==============
 
 The field and six-field figures include the output pass as the testbench
 paced it.
@@ -257,9 +257,9 @@ not kept in the repository, whose cases are for LANES = 4), passed the runs
 workload, quarter, masks, corners, errors and stalls, and gave the figures
 of the following table.
 
-====================================  ==============  ==============
-Figure, 16 codes                      LANES = 5       LANES = 6
-====================================  ==============  ==============
-Iteration                             9,573           8,165
-Six fields, first beat to last symbol 495,981         424,185
-====================================  ==============  ==============
+======================================  ==============  ==============
+Figure, 16 codes                        LANES = 5       LANES = 6
+======================================  ==============  ==============
+Iteration                               9,573           8,165
+Six fields, first beat to last symbol   495,981         424,185
+======================================  ==============  ==============

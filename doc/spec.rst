@@ -2,9 +2,9 @@
 .. spec.rst: CGJD block specification
 .. ---------------------------------------------------------------
 
-==========================================================
+===========================================================
 CGJD block conjugate-gradient joint detector: specification
-==========================================================
+===========================================================
 
 1 Design
 ========

@@ -3,9 +3,9 @@
    field_numbers.rst: layout of the frozen RTL with field numbers
    ---------------------------------------------------------------
 
-=========================================
+===========================================
 Layout of the frozen RTL with field numbers
-=========================================
+===========================================
 
 1 Run
 =====
@@ -56,20 +56,20 @@ The flow's figures of the final layout, with the nominal extraction of
 the final stage, are given in the following table against the layout of
 *Routing and hold closure*.
 
-===============================  ===============  ===============
-Figure                           Before (0ee80cc) After (6c174d8)
-===============================  ===============  ===============
-Synthesized cells                74,781           74,557
-Flops                            11,226           11,346
-Setup slack, slow                +0.719 ns        +0.562 ns
-Hold slack, fast                 +0.096 ns        +0.099 ns
-Scan chains, flops               1,367 to 1,425   1,417 to 1,419
-Lockup latches                   2                3
-Hold cells (named by repair)     1,501            1,255
-Global route overflow            18 tracks        74 tracks
-Router violations                0                0
-Standard cells placed            89,108           89,166
-===============================  ===============  ===============
+===============================  ================  ================
+Figure                           Before (0ee80cc)  After (6c174d8)
+===============================  ================  ================
+Synthesized cells                74,781            74,557
+Flops                            11,226            11,346
+Setup slack, slow                +0.719 ns         +0.562 ns
+Hold slack, fast                 +0.096 ns         +0.099 ns
+Scan chains, flops               1,367 to 1,425    1,417 to 1,419
+Lockup latches                   2                 3
+Hold cells (named by repair)     1,501             1,255
+Global route overflow            18 tracks         74 tracks
+Router violations                0                 0
+Standard cells placed            89,108            89,166
+===============================  ================  ================
 
 The overflow is reported on 55 gcell edges with "0 edges short of
 tracks", as before, and detailed routing ends with no violation. The

@@ -3,9 +3,9 @@
    signoff_first.rst: first sign-off checks on the routed layout
    ---------------------------------------------------------------
 
-=========================================
+==========================================
 First sign-off checks on the routed layout
-=========================================
+==========================================
 
 1 Runs
 ======
