@@ -225,6 +225,10 @@ CELL_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
 MACRO_GDS := $(foreach cell,$(SRAM_CELLS),$(call macro_view,gds/$(cell).gds))
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
+# The merge needs KLayout's Python module, which the machine's own
+# interpreter carries. Without it the GDS step stops here.
+PYTHON_EXE ?= $(error PYTHON_EXE must name a Python interpreter with the klayout module)
+
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds
 

@@ -77,3 +77,14 @@ clk_chip flops now fall into three chains, each with one lockup latch. ``make sc
 of the final netlist, and ``make review-paths`` gives +0.261 ns (slow)
 and +0.131 ns (fast) of hold at the 3,152 SRAM signal inputs and at least
 +2.126 ns of setup on the paths from and into vec_p and vec_q.
+
+4 Rebuild
+=========
+
+A clean clone of commit ce3a911 was built again by ``make gds THREADS=8``
+into an empty build folder. Its synthesized netlist, final netlist and
+final DEF are byte for byte those of this record (SHA-256 d46f277c090da86a,
+8923f54e2db5f36a and f0d143e88d59f228), and its GDS differs only in the
+date fields of the library and structure headers. The first attempt
+stopped at the GDS merge because the clone's environment had no
+PYTHON_EXE. The make include now stops with a message that names it.
