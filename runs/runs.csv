@@ -13,3 +13,7 @@ groute_overflow/rounds,global route,0.113,0.000,0.100,14,not run,2499053,router 
 route_final,final,0.719,0.000,0.096,18,0,2505109,nominal extracted wires; the overflow is at global route on edges with free tracks; 1501 hold cells
 route_final/signoff,final,0.566,not run,0.080,18,not run,2505109,signoff slack electrical and clocks pass; slack and hold are sign-off's worst over modes and corners
 signoff_first,final,0.554,not run,0.070,18,not run,2505109,sign-off slack over func and shift at slow typical fast; ir 1.04%; lvs pass; drc not finished
+field_numbers/first,stitch,not run,not run,not run,not run,not run,not taken,frozen RTL; stitching stopped with chains of 1514 and 1258 flops
+field_numbers,final,0.562,0.000,0.099,74,not run,2501678,nominal extracted wires; 1255 hold cells; outline fixed at RTL freeze; sign-off groups failed constrained and crossings on s_chip_tuser before the SDC fix
+signoff_whole/1,sign-off,0.425,not run,0.103,74,0,2501678,whole run on the routed layout of 6c174d8; FAIL on mutants 25 of 30; every other check passed; ir 0.943%; power 61.09 mW
+signoff_whole/2,sign-off,0.425,not run,0.103,74,0,2501678,whole run on the routed layout of 6c174d8 with the testbench of 225eb97; SIGNOFF PASS; mutants 26 of 30 and 17 of 20

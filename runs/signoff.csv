@@ -1,0 +1,30 @@
+name,figure,value
+cgjd,bench_idle_end_ns,151672
+cgjd,bench_idle_start_ns,1311.89
+cgjd,bench_iteration_cycles,11684
+cgjd,bench_masks_field0_cycles,30939
+cgjd,bench_masks_field1_cycles,30939
+cgjd,bench_masks_field2_cycles,30427
+cgjd,bench_masks_field3_cycles,29416
+cgjd,bench_quarter_end_ns,1.41479e+06
+cgjd,bench_quarter_start_ns,579.032
+cgjd,bench_quarter_subframe_cycles,188109
+cgjd,bench_quarter_symbols_end_ns,1.41479e+06
+cgjd,bench_subframe_cycles,603633
+cgjd,bench_turnaround_cycles,35
+cgjd,bench_workload_end_ns,5.00005e+06
+cgjd,bench_workload_start_ns,579.032
+cgjd,bench_workload_symbols_end_ns,4.5387e+06
+cgjd,cell_area_um2,1.46124e+06
+cgjd,core_area_um2,3.73035e+06
+cgjd,die_area_um2,3.77013e+06
+cgjd,excepted_endpoints,5736
+cgjd,exceptions,10
+cgjd,hold_slack_ns,0.102768
+cgjd,max_delays_ns,7.518
+cgjd,period_ns,7.518
+cgjd,power_mw,61.0851
+cgjd,setup_slack_ns,0.42546
+cgjd,synth_cells,74557
+cgjd,timed_endpoints,53352
+cgjd,wire_length_um,5.97713e+06
