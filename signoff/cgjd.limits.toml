@@ -73,6 +73,16 @@ driver  = "sg13g2_buf_2"
 load_ff = 20
 
 # ---------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------
+
+# Fixed at RTL freeze from 54% utilization at about 4.5:1 (die
+# 4,104.48 x 918.54 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 3770130
+
+# ---------------------------------------------------------------
 # Throughput
 # ---------------------------------------------------------------
 
