@@ -303,12 +303,19 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 	python3 scripts/check_floorplan.py $< --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS))
 
 # The committed bad floorplan must be refused, on each of its faults.
+# The scan settings are planted in a copy of the layout scripts.
 BAD_FLOORPLAN := tests/cases/bad_floorplan.def
-BAD_FAULTS    := "row S orientation" "keep-outs" "chip pins over their opening" "VDD taps" "block utilization"
+BAD_FLOW      := $(BUILD)/bad_flow
+BAD_FAULTS    := "row S orientation" "keep-outs" "chip pins over their opening" "VDD taps" "block utilization" \
+                 "scan ports on the west edge" "scan chain count" "scan chains complete" "scan chain balance" \
+                 "scan flops on one chain" "chain ends clear of synchronizers" \
+                 "scan setting chain_count" "scan setting balance_max"
 
 check-floorplan-bad:
-	@mkdir -p $(BUILD)
-	@if python3 scripts/check_floorplan.py $(BAD_FLOORPLAN) --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) > $(BUILD)/bad_floorplan.txt; then \
+	@mkdir -p $(BAD_FLOW)
+	@cp flow/*.tcl $(BAD_FLOW)
+	@sed -i -e 's/^set chain_count .*/set chain_count  7/' -e 's/^set balance_max .*/set balance_max  0.5/' $(BAD_FLOW)/scan_stitch.tcl
+	@if python3 scripts/check_floorplan.py $(BAD_FLOORPLAN) --flow $(BAD_FLOW) $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) > $(BUILD)/bad_floorplan.txt; then \
 	    cat $(BUILD)/bad_floorplan.txt; echo "check_floorplan passed $(BAD_FLOORPLAN)"; exit 1; \
 	fi
 	@for fault in $(BAD_FAULTS); do \

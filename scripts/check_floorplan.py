@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -22,6 +23,8 @@ OPENING_MIN       = 60.0
 TAP_TOLERANCE     = 10.0
 TOP_LAYER         = "TopMetal1"
 CHIP_LAYER        = "TopMetal2"
+SCAN_CHAINS       = 8
+SCAN_BALANCE      = 0.10
 
 ROWS = {
     "S": ["vec_x", "vec_p", "vec_q", "vec_r"],
@@ -33,8 +36,14 @@ ORIENT = {"S": "FS", "M": "N", "N": "N"}
 PIN_SIDES = [
     ("north", r"s_chip_.*|s_resp_.*"),
     ("south", r"m_sym_.*|status_.*"),
-    ("west", r"clk_core|clk_chip|rst_core_n|rst_chip_n|test_mode|scan_en|scan_in.*|scan_out.*"),
+    ("west", r"clk_core|clk_chip|rst_core_n|rst_chip_n"),
 ]
+SCAN_PORTS = r"test_mode|scan_en|scan_in.*|scan_out.*"
+
+SCAN_FLOP    = r"sg13g2_sdfrbpq_\d+"
+LOCKUP_LATCH = r"sg13g2_dllrq_\d+"
+SCAN_BUFFER  = r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)"
+FIRST_STAGE  = "u_sync.first_stage"
 
 # ---------------------------------------------------------------
 # Reading
@@ -68,7 +77,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"rows": [], "components": [], "pins": [], "blockages": [], "layers_used": set()}
+    design = {"rows": [], "components": [], "pins": [], "blockages": [], "layers_used": set(), "nets": {}}
     section = None
     body = []
     with open(path) as def_file:
@@ -118,6 +127,10 @@ def read_def(path):
     for section in ("SPECIALNETS", "NETS"):
         for text in design.pop(section, []):
             design["layers_used"].update(re.findall(r"\b(TopMetal\d|Metal\d)\b", text))
+            if section == "NETS":
+                head = text.split(" + ")[0]
+                design["nets"][text.split()[1]] = [(inst.replace("\\", ""), pin)
+                                                   for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return design
 
 
@@ -131,6 +144,79 @@ def routing_layers(flow_dir):
                     found.append((os.path.basename(path), re.findall(r"-(?:signal|clock)\s+(\S+)-(\S+)", match.group(1))))
     return found
 
+
+def scan_settings(flow_dir):
+    settings = {}
+    path = os.path.join(flow_dir, "scan_stitch.tcl")
+    if os.path.exists(path):
+        with open(path) as script:
+            for line in script:
+                match = re.match(r"\s*set\s+(chain_count|balance_max)\s+([\d.]+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = float(match.group(2))
+    return settings
+
+# ---------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------
+
+
+def trace_chains(design):
+    """Follows each chain from scan_in[N] through buffers and inverters,
+    scan flops (SCD to Q) and lockup latches (D to Q) to a scan_out port.
+    Gives None where no scan_in port drives a cell, as before stitching."""
+    masters = {name: master for name, master, *_ in design["components"]}
+    nets = design["nets"]
+    net_of = {connection: net for net, connections in nets.items() for connection in connections}
+
+    def next_stops(net):
+        stops = []
+        pending = [net]
+        while pending:
+            for inst, pin in nets.get(pending.pop(), []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    stops.append(("port", pin))
+                elif pin == "SCD" and re.fullmatch(SCAN_FLOP, master):
+                    stops.append(("flop", inst))
+                elif pin == "D" and re.fullmatch(LOCKUP_LATCH, master):
+                    stops.append(("latch", inst))
+                elif pin == "A" and re.fullmatch(SCAN_BUFFER, master):
+                    pending.append(net_of.get((inst, "Y" if "_inv_" in master else "X")))
+        return stops
+
+    ports = {name for name, *_ in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)}
+    if not any(len(nets.get(net_of.get(("PIN", port)), [])) > 1 for port in ports):
+        return None
+
+    chains = {}
+    for index in sorted(int(port[8:-1]) for port in ports):
+        port = f"scan_in[{index}]"
+        flops, latches, fault = [], 0, None
+        seen = set()
+        net = net_of.get(("PIN", port))
+        while True:
+            stops = next_stops(net)
+            last = flops[-1] if flops else port
+            if len(stops) != 1:
+                fault = f"forks after {last}" if stops else f"cut after {last}"
+                break
+            kind, name = stops[0]
+            if kind == "port":
+                fault = None if name == f"scan_out[{index}]" else f"ends on {name}"
+                break
+            if name in seen:
+                fault = f"loops at {name}"
+                break
+            seen.add(name)
+            if kind == "latch":
+                latches += 1
+            else:
+                flops.append(name)
+            net = net_of.get((name, "Q"))
+        chains[index] = (flops, latches, fault)
+    return chains
+
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
@@ -143,6 +229,9 @@ class Report:
     def item(self, name, passed, figure):
         self.failures += 0 if passed else 1
         print(f"{'PASS' if passed else 'FAIL'}  {name:<34} {figure}")
+
+    def skip(self, name, reason):
+        print(f"SKIP  {name:<34} {reason}")
 
 
 def main():
@@ -327,6 +416,50 @@ def main():
     pin_layers = {layer for _, layer, _, _ in design["pins"]}
     chip_layer = CHIP_LAYER in design["layers_used"] or CHIP_LAYER in pin_layers
     report.item(f"nothing on {CHIP_LAYER}", not chip_layer, f"layers in use: {' '.join(sorted(design['layers_used'] | pin_layers))}")
+
+    # Scan settings and ports
+    settings = scan_settings(options.flow)
+    count = settings.get("chain_count")
+    report.item("scan setting chain_count", count == SCAN_CHAINS,
+                f"{count:.0f} in scan_stitch.tcl, {SCAN_CHAINS} required" if count is not None else "not set in scan_stitch.tcl")
+    balance = settings.get("balance_max")
+    report.item("scan setting balance_max", balance is not None and balance <= SCAN_BALANCE,
+                f"{balance:.2f} in scan_stitch.tcl, at most {SCAN_BALANCE:.2f}" if balance is not None else "not set in scan_stitch.tcl")
+
+    scan_pins = [(name, x) for name, _, x, _ in design["pins"] if re.fullmatch(SCAN_PORTS, name)]
+    if scan_pins:
+        wrong = sorted({name for name, x in scan_pins if x > 2 * dbu})
+        report.item("scan ports on the west edge", not wrong,
+                    f"{len({name for name, _ in scan_pins})} ports, off the edge: {wrong[:4] or 'none'}")
+    else:
+        report.skip("scan ports on the west edge", "the DEF has no scan ports")
+
+    # Scan chains
+    chains = trace_chains(design)
+    if chains is None:
+        report.skip("scan chains", "no scan_in port drives a cell, so the DEF is not stitched and only the settings are checked")
+    else:
+        complete = {index: flops for index, (flops, _, fault) in chains.items() if fault is None}
+        broken = [f"{index} {fault}" for index, (_, _, fault) in chains.items() if fault]
+        latches = sum(latches for _, latches, _ in chains.values())
+        report.item("scan chain count", len(chains) == SCAN_CHAINS, f"{len(chains)} from scan_in ports, {SCAN_CHAINS} required")
+        report.item("scan chains complete", not broken,
+                    f"{len(complete)} reach their scan_out, {latches} lockup latch{'' if latches == 1 else 'es'}, broken: {broken[:2] or 'none'}")
+
+        lengths = [len(flops) for flops in complete.values()]
+        ratio = max(lengths) / min(lengths) if lengths and min(lengths) else float("inf")
+        report.item("scan chain balance", ratio <= 1 + SCAN_BALANCE,
+                    f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, longest over shortest {ratio:.3f}, at most {1 + SCAN_BALANCE:.2f}")
+
+        on_chains = collections.Counter(flop for flops, _, _ in chains.values() for flop in flops)
+        scan_flops = [name for name, master, *_ in design["components"] if re.fullmatch(SCAN_FLOP, master)]
+        off = sum(1 for name in scan_flops if name not in on_chains)
+        twice = sum(1 for times in on_chains.values() if times > 1)
+        report.item("scan flops on one chain", not off and not twice,
+                    f"{len(scan_flops) - off} of {len(scan_flops)}, {off} on none, {twice} on more than one")
+
+        ends = [flops[-1] for flops in complete.values() if flops and FIRST_STAGE in flops[-1]]
+        report.item("chain ends clear of synchronizers", not ends, f"last flops on {FIRST_STAGE}: {ends[:2] or 'none'}")
 
     print(f"\n{report.failures} of the floorplan checks failed" if report.failures else "\nfloorplan checks passed")
     return 1 if report.failures else 0

@@ -6,6 +6,11 @@
 # s_chip_tdata[0] over rxbuf1 instead of the chip opening, the VDD tap
 # at 5W/10 moved 200 um east, and far too few cells for the outline.
 
+# Planted scan faults: three chains where eight are required, chain 1
+# cut after u_lane_1.acc_2, complete chains of three flops and one,
+# chain 2 ending on a synchronizer's first stage, u_lane_1.acc_3 on no
+# chain, and scan_out[2] on the north edge.
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -14,7 +19,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3533760 793800 ) ;
 ROW ROW_1_1 CoreSite 4800 3780 N DO 7342 BY 1 STEP 480 0 ;
 ROW ROW_208_1 CoreSite 4800 786240 FS DO 7342 BY 1 STEP 480 0 ;
-COMPONENTS 19 ;
+COMPONENTS 33 ;
     - vec_x.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 167040 3780 ) FS ;
     - vec_p.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 972000 3780 ) FS ;
     - vec_q.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1776960 3780 ) N ;
@@ -34,8 +39,22 @@ COMPONENTS 19 ;
     - u_lane_1.acc_0 sg13g2_dfrbpq_1 + PLACED ( 1400000 200000 ) N ;
     - u_ingress.count_0 sg13g2_dfrbpq_1 + PLACED ( 100000 640000 ) N ;
     - u_egress.valid sg13g2_nand2_1 + PLACED ( 100000 100000 ) N ;
+    - scan_in_buffer_0 sg13g2_buf_2 + PLACED ( 20160 317520 ) N ;
+    - u_lane_0.acc_2 sg13g2_sdfrbpq_1 + PLACED ( 400000 207780 ) N ;
+    - u_lane_0.acc_3 sg13g2_sdfrbpq_1 + PLACED ( 400000 211560 ) FS ;
+    - hold_buffer_0 sg13g2_dlygate4sd3_1 + PLACED ( 420000 211560 ) FS ;
+    - scan_lockup_0_0 sg13g2_dllrq_1 + PLACED ( 430000 211560 ) FS ;
+    - u_ingress.count_1 sg13g2_sdfrbpq_1 + PLACED ( 100000 643780 ) FS ;
+    - scan_out_buffer_0 sg13g2_buf_2 + PLACED ( 20160 321300 ) FS ;
+    - u_lane_1.acc_1 sg13g2_sdfrbpq_1 + PLACED ( 1400000 203780 ) FS ;
+    - u_lane_1.acc_2 sg13g2_sdfrbpq_1 + PLACED ( 1400000 207560 ) N ;
+    - scan_out_tie_1 sg13g2_tielo + PLACED ( 20160 325080 ) N ;
+    - scan_out_buffer_1 sg13g2_buf_2 + PLACED ( 22560 325080 ) N ;
+    - u_ingress.u_chip_fifo.read_sync\[0\].u_sync.first_stage sg13g2_sdfrbpq_1 + PLACED ( 120000 640000 ) N ;
+    - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 150000 640000 ) N ;
+    - u_lane_1.acc_3 sg13g2_sdfrbpq_1 + PLACED ( 1400000 211340 ) FS ;
 END COMPONENTS
-PINS 7 ;
+PINS 15 ;
     - s_chip_tdata[0] + NET s_chip_tdata[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 0 ) ( 100 500 )
@@ -88,6 +107,38 @@ PINS 7 ;
       + PORT
         + LAYER TopMetal1 ( -1100 -5000 ) ( 1100 5000 )
         + FIXED ( 3177380 396900 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 310000 ) E ;
+    - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 313780 ) E ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 317560 ) E ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 321340 ) E ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 325120 ) E ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 328900 ) E ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -100 ) ( 500 100 )
+        + PLACED ( 500 332680 ) E ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 0 ) ( 100 500 )
+        + PLACED ( 150000 793300 ) S ;
 END PINS
 BLOCKAGES 13 ;
     - PLACEMENT RECT ( 157040 3780 ) ( 961520 142560 ) ;
@@ -104,4 +155,23 @@ BLOCKAGES 13 ;
     - PLACEMENT RECT ( 2103920 651240 ) ( 2720400 790020 ) ;
     - PLACEMENT RECT ( 2969360 651240 ) ( 3406000 790020 ) ;
 END BLOCKAGES
+NETS 17 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( scan_in_buffer_0 A ) + USE SIGNAL ;
+    - scan_in_buffered_0 ( scan_in_buffer_0 X ) ( u_lane_0.acc_2 SCD ) + USE SIGNAL ;
+    - u_lane_0.acc_2_q ( u_lane_0.acc_2 Q ) ( u_lane_0.acc_3 SCD ) ( u_egress.valid A ) + USE SIGNAL ;
+    - u_lane_0.acc_3_q ( u_lane_0.acc_3 Q ) ( hold_buffer_0 A ) + USE SIGNAL ;
+    - hold_buffer_0_x ( hold_buffer_0 X ) ( scan_lockup_0_0 D ) + USE SIGNAL ;
+    - scan_lockup_0_0_q ( scan_lockup_0_0 Q ) ( u_ingress.count_1 SCD ) + USE SIGNAL ;
+    - u_ingress.count_1_q ( u_ingress.count_1 Q ) ( scan_out_buffer_0 A ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer_0 X ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_lane_1.acc_1 SCD ) + USE SIGNAL ;
+    - u_lane_1.acc_1_q ( u_lane_1.acc_1 Q ) ( u_lane_1.acc_2 SCD ) + USE SIGNAL ;
+    - u_lane_1.acc_2_q ( u_lane_1.acc_2 Q ) ( u_egress.valid B ) + USE SIGNAL ;
+    - scan_out_tie_1_lo ( scan_out_tie_1 L_LO ) ( scan_out_buffer_1 A ) + USE SIGNAL ;
+    - scan_out[1] ( PIN scan_out[1] ) ( scan_out_buffer_1 X ) + USE SIGNAL ;
+    - scan_in[2] ( PIN scan_in[2] ) ( u_ingress.u_chip_fifo.read_sync\[0\].u_sync.first_stage SCD ) + USE SIGNAL ;
+    - first_stage_q ( u_ingress.u_chip_fifo.read_sync\[0\].u_sync.first_stage Q ) ( scan_out_buffer_2 A ) + USE SIGNAL ;
+    - scan_out[2] ( PIN scan_out[2] ) ( scan_out_buffer_2 X ) + USE SIGNAL ;
+    - u_lane_1.acc_3_q ( u_lane_1.acc_3 Q ) ( u_lane_1.acc_3 SCD ) + USE SIGNAL ;
+END NETS
 END DESIGN
