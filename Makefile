@@ -38,3 +38,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include scripts/own.mk
+-include flow/handoff.mk
+-include scripts/timing.mk
+-include scripts/docs.mk
