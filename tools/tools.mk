@@ -39,5 +39,12 @@ NETLIST_SIMULATE = poppy sim -nospecify --threads 1 --build-threads $(THREADS) -
 # Arguments: netlist, synthesis stages folder, work folder, RTL files
 PROVE = TOP=$(TOP) THREADS=$(THREADS) tools/eqcheck.sh
 
+# The router's overflow lines after global routing, the text of the last
+# one when nothing overflows, and its text when every edge over the
+# adjusted capacity still has free tracks
+ROUTER_OVERFLOW_LINE = GRT-9010|GRT-9038
+ROUTER_NO_OVERFLOW   = Overflow: 0 tracks
+ROUTER_FREE_TRACKS   = all have free tracks
+
 # The router's warning when a constraint names no object
 ROUTER_SDC_WARNING = \[WARNING STA-
