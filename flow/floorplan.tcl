@@ -188,10 +188,16 @@ dict set place vec_x [snap_down [expr {[dict get $place vec_p] - $gap - $x_width
 dict set place vec_q [snap_up [expr {$centre + $side_keepout}]]
 dict set place vec_r [snap_up [expr {[dict get $place vec_q] + [width_of [dict get $macros vec_q]] + $gap}]]
 
-set x [snap_up [expr {($width - [dict get $row_length M]) / 2 + $side_keepout}]]
+# Every upright wire between the strips crosses row M in a channel
+# between its SRAMs, or on TopMetal1 over them. The channels are twice
+# as wide as the keep-outs and hold no rows, so that these wires have
+# Metal2 and Metal4 to themselves.
+set channel_m [expr {3 * $gap}]
+set widening  [expr {([llength [dict get $macro_rows M]] - 1) * ($channel_m - $gap)}]
+set x [snap_up [expr {($width - [dict get $row_length M] - $widening) / 2 + $side_keepout}]]
 foreach name [dict get $macro_rows M] {
     dict set place $name $x
-    set x [snap_up [expr {$x + [width_of [dict get $macros $name]] + $gap}]]
+    set x [snap_up [expr {$x + [width_of [dict get $macros $name]] + $channel_m}]]
 }
 
 # Row N keeps openings under the chip pins (west end) and under the
@@ -235,6 +241,21 @@ foreach {row names} $macro_rows {
 }
 
 cut_rows -halo_width_x $side_keepout -halo_width_y $side_keepout
+
+# Rows left in row M's channels would bring rails and supply vias there
+set row_m [lmap name [dict get $macro_rows M] {[dict get $macros $name] getBBox}]
+set channel_rows {}
+foreach west [lrange $row_m 0 end-1] east [lrange $row_m 1 end] {
+    set y0 [expr {[$west yMin] - round($pin_keepout * $dbu)}]
+    set y1 [expr {[$west yMax] + round($side_keepout * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin] && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend channel_rows $row
+        }
+    }
+}
+foreach row $channel_rows { odb::dbRow_destroy $row }
 
 # ---------------------------------------------------------------
 # Read banks

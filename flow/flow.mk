@@ -164,12 +164,14 @@ $(FLOW_DIR)/groute.sum: FORCE | $(FLOW_DIR)/6_cts.odb
 $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call logged,$(ROUTER) flow/global_route.tcl,7_groute)
 
-# Detailed routing starts only from a global route without overflow
-# on edges that lack free tracks, and with setup nearly met (0.1 ns).
+# Detailed routing starts only from a global route without overflow,
+# and with setup nearly met (0.1 ns). Overflow of a few tracks on edges
+# that the router still reports free is let through and listed in the
+# run record (*Global route overflow*).
 .PHONY: groute-check
 groute-check: $(FLOW_DIR)/7_groute.odb
-	@line=$$(grep 'GRT-9010\|GRT-9038' $(FLOW_DIR)/logs/7_groute.log | tail -1); echo "$$line"; \
-	case "$$line" in *"all have free tracks"*|*"Overflow: 0 tracks"*) ;; *) echo "global route overflows"; exit 1;; esac
+	@line=$$(grep -E '$(ROUTER_OVERFLOW_LINE)' $(FLOW_DIR)/logs/7_groute.log | tail -1); echo "$$line"; \
+	case "$$line" in *"$(ROUTER_NO_OVERFLOW)"*|*"$(ROUTER_FREE_TRACKS)"*) ;; *) echo "global route overflows"; exit 1;; esac
 	@awk '$$1 == "setup" && $$3 == "slow" { print; if ($$4 < -0.1) { print "setup missed at global route"; exit 1 } }' \
 	    $(FLOW_DIR)/reports/groute_summary.rpt
 

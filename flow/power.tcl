@@ -44,7 +44,9 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a via are plenty for a rail's few microamperes, and the narrow
+# stack leaves Metal2 and Metal4 tracks free beside it at every row.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # ---------------------------------------------------------------
 # SRAM grid

@@ -17,3 +17,10 @@ field_numbers/first,stitch,not run,not run,not run,not run,not run,not taken,fro
 field_numbers,final,0.562,0.000,0.099,74,not run,2501678,nominal extracted wires; 1255 hold cells; outline fixed at RTL freeze; sign-off groups failed constrained and crossings on s_chip_tuser before the SDC fix
 signoff_whole/1,sign-off,0.425,not run,0.103,74,0,2501678,whole run on the routed layout of 6c174d8; FAIL on mutants 25 of 30; every other check passed; ir 0.943%; power 61.09 mW
 signoff_whole/2,sign-off,0.425,not run,0.103,74,0,2501678,whole run on the routed layout of 6c174d8 with the testbench of 225eb97; SIGNOFF PASS; mutants 26 of 30 and 17 of 20
+groute_overflow/1,global route,0.301,0.000,0.100,55,not run,2503594,supply stack vias of two cuts; figures after the repair's incremental route
+groute_overflow/2,global route,0.265,0.000,0.101,64,not run,2499222,one cut; Metal2 and Metal3 reserve over the cell rows alone
+groute_overflow/3,global route,0.146,0.000,0.100,136,not run,2504131,as 2 with the reserve regions on whole gcells; Metal3 capacity cut to a third
+groute_overflow/3b,global route,0.131,0.000,0.100,76,not run,2505984,one cut alone
+groute_overflow/4,global route,0.142,0.000,0.100,10,not run,2508074,two cuts; row M channels 40 um wide without rows
+groute_overflow/5,global route,0.117,0.000,0.100,5,not run,2507129,two cuts; row M channels 60 um wide without rows; kept
+groute_overflow/6,global route,0.177,0.000,0.101,18,not run,2513633,as 5 with half density beside the strap pairs; dropped
