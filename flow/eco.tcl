@@ -18,30 +18,36 @@ set ::clock_tree_built 1
 read_sdc constraints/cgjd_func.sdc
 set_propagated_clock [all_clocks]
 
-read_spef $flow_dir/8_route.spef
+read_corner_spef $flow_dir/8_route.spef
 
 # ---------------------------------------------------------------
-# Hold repair
+# Setup and hold repair
 # ---------------------------------------------------------------
 
-# Hold is repaired once more on the extracted wires, with 0.05 ns in
-# hand, since the margin taken at global route rests on estimates.
-set hold_margin 0.05
+# Both are repaired once more on the extracted wires at each corner's
+# extreme, since the margins taken at global route rest on estimates.
+# Long nets between the strips lose most there, so setup keeps half a
+# nanosecond in hand.
+set setup_margin 0.5
+set hold_margin  0.05
 
 set places [dict create]
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Nets of new or moved cells lose their wires and are routed again
+# Nets of new, moved or resized cells lose their wires and are routed
+# again
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -58,7 +64,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
     -output_drc $reports/eco_drc.rpt -verbose 1
 
 set channel [open $reports/eco_summary.rpt w]
-puts $channel "hold cells added            [format %8d $eco_cells]"
+puts $channel "cells added                 [format %8d $eco_cells]"
 puts $channel "nets routed again           [format %8d [dict size $touched]]"
 close $channel
 

@@ -37,12 +37,9 @@ report_port_tree scan_en $reports/final_scan_enable.rpt
 # Routed timing
 # ---------------------------------------------------------------
 
-# One set of extraction rules serves both corners, so these figures
-# are nominal wires under each corner's cells. Sign-off extracts each
-# corner on its own.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/final.spef
-read_spef  $flow_dir/final.spef
+read_corner_spef $flow_dir/final.spef
 
 report_arrivals $reports/final_insertion.rpt
 report_sram_clocks $reports/final_sram_clocks.rpt

@@ -164,3 +164,27 @@ proc report_port_tree {port file} {
     close $channel
     return $scan_pins
 }
+
+# Reads an extracted SPEF at each corner, with its capacitance unit
+# scaled to that corner's wire extreme; the copies lie beside it.
+proc read_corner_spef {spef} {
+    foreach {corner scale} $::extraction_scale {
+        set copy   [file rootname $spef]_$corner.spef
+        set input  [open $spef r]
+        set output [open $copy w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+                set scaled 1
+                break
+            }
+            puts $output $line
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$scaled} { error "$spef has no *C_UNIT line" }
+        read_spef -corner $corner $copy
+    }
+}

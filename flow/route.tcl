@@ -37,7 +37,7 @@ write_def $flow_dir/8_route.def
 # timer takes the parasitics only from a SPEF file.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/8_route.spef
-read_spef  $flow_dir/8_route.spef
+read_corner_spef $flow_dir/8_route.spef
 report_summary $reports/route_summary.rpt
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

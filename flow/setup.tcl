@@ -67,6 +67,11 @@ foreach {corner scale} {slow 1.11 fast 0.89} {
         -resistance [expr {[lindex $clock_rc 0] * $scale}] -capacitance [expr {[lindex $clock_rc 1] * $scale}]
 }
 
+# Extraction gives nominal wires. Sign-off times the slow corner with
+# the maximum wire capacitance and the fast one with the minimum, 12%
+# either side of nominal, so the extracted SPEF is read so at each.
+set extraction_scale {slow 1.12 fast 0.88}
+
 # ---------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------

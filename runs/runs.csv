@@ -24,3 +24,5 @@ groute_overflow/3b,global route,0.131,0.000,0.100,76,not run,2505984,one cut alo
 groute_overflow/4,global route,0.142,0.000,0.100,10,not run,2508074,two cuts; row M channels 40 um wide without rows
 groute_overflow/5,global route,0.117,0.000,0.100,5,not run,2507129,two cuts; row M channels 60 um wide without rows; kept
 groute_overflow/6,global route,0.177,0.000,0.101,18,not run,2513633,as 5 with half density beside the strap pairs; dropped
+eco_setup/before,final,0.237,0.000,0.100,5,not run,2510121,sign-off slack alone on the layout of groute_overflow/5; flow read nominal wires at both corners (+0.467)
+eco_setup/after,final,0.590,0.000,0.100,5,not run,2509152,sign-off slack alone; SPEF read at each corner's wire extreme; ECO setup repair with 0.5 ns in hand
