@@ -6,9 +6,11 @@ include = "signoff/cgjd.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The layout folder can be named on the command line (-D layout=...)
+# The layout and hand-off folders can be named on the command line
+# (-D layout=... -D handoff=...)
 [vars]
-layout = "flow"
+layout  = "flow"
+handoff = "handoff"
 
 [files]
 synth = "build/synth/cgjd.v"
@@ -167,3 +169,17 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+# The abstract and the timing models, as make handoff builds them from
+# the final layout; make views copies them here.
+[[rebuilt]]
+committed = "views/cgjd.lef"
+built     = "build/$handoff/cgjd.lef"
+
+[[rebuilt]]
+committed = "views/cgjd_*.lib"
+built     = "build/$handoff/cgjd_*.lib"
