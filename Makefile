@@ -41,3 +41,79 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/timing.mk
 -include scripts/docs.mk
+
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+
+# From a clean checkout: every stage from synthesis to GDS, the ECO
+# included, and the hand-off views; then the sign-off command whole and
+# every own check on the final layout, side by side. Each item leaves a
+# log and its exit status in ITEM_DIR, and the run ends with one line an
+# item.
+SIGNOFF_OUT   ?= $(BUILD)/signoff/cgjd
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 4
+ITEM_DIR       = $(BUILD)/signoff-items
+
+SIGNOFF_ITEMS = signoff-run \
+                scan-shift-final scan-shift-bad \
+                reset-x reset-x-synth reset-x-final reset-x-bad \
+                clock-tree clock-tree-bad \
+                clock-gating clock-gating-bad \
+                power power-bad handoff \
+                check-floorplan-final check-floorplan-bad \
+                insertion-delay timing-record pin-map
+
+.PHONY: signoff signoff-build signoff-run check-floorplan-final
+
+signoff:
+	@rm -rf $(ITEM_DIR) && mkdir -p $(ITEM_DIR) && date -u '+started %F %T UTC' | tee $(ITEM_DIR)/times.txt
+	@$(MAKE) --no-print-directory signoff-build > $(ITEM_DIR)/build.log 2>&1; echo $$? > $(ITEM_DIR)/build.status
+	@date -u '+built %F %T UTC' | tee -a $(ITEM_DIR)/times.txt
+	@if [ "$$(cat $(ITEM_DIR)/build.status)" = 0 ]; then \
+	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_ITEMS:%=$(ITEM_DIR)/%.status); \
+	fi; true
+	@date -u '+ended %F %T UTC' | tee -a $(ITEM_DIR)/times.txt
+	@failed=0; \
+	for item in build $(SIGNOFF_ITEMS); do \
+	    status=$$(cat $(ITEM_DIR)/$$item.status 2>/dev/null); \
+	    last=$$(grep -v '^make' $(ITEM_DIR)/$$item.log 2>/dev/null | tail -1); \
+	    if [ "$$status" = 0 ]; then printf 'PASS  %-22s %s\n' $$item "$$last"; \
+	    else printf 'FAIL  %-22s %s\n' $$item "$${status:-not run}: $$last"; failed=1; fi; \
+	done | tee $(ITEM_DIR)/summary.txt; \
+	! grep -q '^FAIL' $(ITEM_DIR)/summary.txt
+
+# The views that sign-off compares with the committed ones are built
+# first; the power reports join the hand-off once the power runs end.
+signoff-build:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff HANDOFF_POWER=0
+
+# Only SIGNOFF PASS passes: an open item exits 0 as well.
+signoff-run:
+	signoff run signoff/cgjd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	    code=$$?; tail -1 $(SIGNOFF_OUT).log; test $$code = 0
+	@test "$$(tail -1 $(SIGNOFF_OUT).log)" = "SIGNOFF PASS"
+
+# The floorplan check on the routed DEF, with the clock trees and the
+# repair and hold cells
+check-floorplan-final: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py $< --stage routed --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS))
+
+$(ITEM_DIR)/%.status:
+	@echo "running $*"
+	@$(MAKE) --no-print-directory $* > $(ITEM_DIR)/$*.log 2>&1; echo $$? > $@
+
+# Checks that share built files run one after the other
+$(ITEM_DIR)/scan-shift-bad.status:   $(ITEM_DIR)/scan-shift-final.status
+$(ITEM_DIR)/reset-x-bad.status:      $(ITEM_DIR)/reset-x.status
+$(ITEM_DIR)/clock-tree-bad.status:   $(ITEM_DIR)/clock-tree.status
+$(ITEM_DIR)/clock-gating-bad.status: $(ITEM_DIR)/clock-gating.status
+$(ITEM_DIR)/power-bad.status:        $(ITEM_DIR)/power.status
+$(ITEM_DIR)/handoff.status:          $(ITEM_DIR)/power-bad.status
+
+# These read the sign-off run's parasitics and reports
+$(ITEM_DIR)/insertion-delay.status:  $(ITEM_DIR)/signoff-run.status
+$(ITEM_DIR)/timing-record.status:    $(ITEM_DIR)/signoff-run.status
+$(ITEM_DIR)/pin-map.status:          $(ITEM_DIR)/signoff-run.status

@@ -323,6 +323,9 @@ check-floorplan-bad:
 	@for fault in $(BAD_FAULTS); do \
 	    grep -q "^FAIL  $$fault " $(BUILD)/bad_floorplan.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; \
 	done
+	@python3 scripts/check_floorplan.py $(BAD_FLOORPLAN) --stage routed --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS)) \
+	    > $(BUILD)/bad_floorplan_routed.txt || true
+	@grep -q "^FAIL  block utilization, routed " $(BUILD)/bad_floorplan_routed.txt || { echo "check_floorplan missed: block utilization, routed"; exit 1; }
 	@echo "check_floorplan refused $(BAD_FLOORPLAN) on each planted fault"
 
 # ---------------------------------------------------------------

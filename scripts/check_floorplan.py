@@ -17,6 +17,7 @@ import sys
 ASPECT_RANGE      = (4.0, 5.0)
 BLOCK_UTILIZATION = (0.50, 0.60)
 STRIP_UTILIZATION = 0.65
+ROUTED_UTILIZATION = 0.65
 PIN_KEEPOUT       = 20.0
 SIDE_KEEPOUT      = 10.0
 OPENING_MIN       = 60.0
@@ -239,6 +240,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     options = parser.parse_args()
 
     report = Report()
@@ -356,8 +358,16 @@ def main():
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in cells)
     free = width * height - macro_area - keepout_area
     block = cell_area / free if free > 0 else 1.0
-    report.item("block utilization", BLOCK_UTILIZATION[0] <= block <= BLOCK_UTILIZATION[1],
-                f"{100 * block:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
+    # The starting band holds for the placed netlist. The clock trees,
+    # repair and hold cells add several points after it, so a routed
+    # layout is held to the strips' ceiling instead.
+    if options.stage == "placed":
+        report.item("block utilization", BLOCK_UTILIZATION[0] <= block <= BLOCK_UTILIZATION[1],
+                    f"{100 * block:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2)")
+    else:
+        report.item("block utilization, routed", BLOCK_UTILIZATION[0] <= block <= ROUTED_UTILIZATION,
+                    f"{100 * block:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2), "
+                    f"{100 * BLOCK_UTILIZATION[0]:.0f} to {100 * ROUTED_UTILIZATION:.0f}%")
 
     strips = {"lane": (row_s_top + PIN_KEEPOUT, row_m_bottom - PIN_KEEPOUT),
               "north": (row_m_top + SIDE_KEEPOUT, row_n_bottom - PIN_KEEPOUT)}
