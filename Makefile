@@ -101,9 +101,16 @@ signoff-run:
 check-floorplan-final: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py $< --stage routed --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS))
 
+# The build is done by then, so the items take its files as they stand
+# and never restamp a stage side by side.
+BUILT_FILES = $(SYNTH_DIR)/$(TOP).v \
+              $(foreach stage,1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_route 9_eco final,$(FLOW_DIR)/$(stage).odb) \
+              $(foreach stage,4_place 5_stitch 6_cts final,$(FLOW_DIR)/$(stage).def $(FLOW_DIR)/$(stage).v) \
+              $(FLOW_DIR)/8_route.spef $(FLOW_DIR)/final.gds
+
 $(ITEM_DIR)/%.status:
 	@echo "running $*"
-	@$(MAKE) --no-print-directory $* > $(ITEM_DIR)/$*.log 2>&1; echo $$? > $@
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(BUILT_FILES)) $* > $(ITEM_DIR)/$*.log 2>&1; echo $$? > $@
 
 # Checks that share built files run one after the other
 $(ITEM_DIR)/scan-shift-bad.status:   $(ITEM_DIR)/scan-shift-final.status
