@@ -309,7 +309,8 @@ no check failed.
    no response payload word taken while status_busy has been high   workload, quarter, masks, corners, stalls,
    for two cycles                                                   responses, pairing, resync
    no configuration completed while another waits for its field     workload, quarter, masks, corners, stalls
-   no status_error pulse, or exactly the number of the case         every clk_core edge, and at the end
+   no status_error pulse, or exactly the number of the case, and    every clk_core edge, and at the end
+   one in the lost-field episode of the resets run (section 3.6)
    s_chip_tready low while either reset is asserted                 every clk_chip edge, and 10 ps after
                                                                     each assertion
    s_resp_tready, m_sym_tvalid, status_busy and status_error low    every clk_core edge, and 10 ps after
@@ -371,8 +372,9 @@ The runs are listed in the following table.
                             m_sym_tvalid has risen. The configuration of field 3 is sent 2,000
                             cycles after its chips are complete
    resets       repeat      rst_core_n alone, rst_chip_n alone and both together in mid-traffic,
-                            four resets of random kind at random times, then each kind swept
-                            over a crossing transfer (section 3.6)
+                            a chip reset that loses a field followed by fields with new
+                            numbers, four resets of random kind at random times, then each
+                            kind swept over a crossing transfer (section 3.6)
    responses    responses   both streams at once, shaped by the case's holds (section 3.8)
    pairing      pairing     both streams at once, shaped by the case's holds and chip reset
    resync       resync      both streams at once, with the case's core reset
@@ -402,6 +404,18 @@ transfer, lets the sources restart, and sends again what the reset lost:
   later field first would have the waiting configuration discarded as the
   older one. Every configuration must end with exactly one field out.
 
+The lost-field episode follows the chip reset episodes and models an
+upstream that gives new numbers. It sends the first field of the case
+twice, as fields 64 and 65, with the number written into s_chip_tuser
+and into the configuration header. The chips of field 64 are cut by a
+chip reset 1 ns after beat 200. The configurations of fields 64 and 65 then
+follow with their response packets, and then the chips of field 65. The
+configuration of field 64 must be discarded as the older one
+(*Interface*, section 5) with exactly one status_error pulse, which must
+come after the last beat of field 65 is taken and before status_busy
+rises for it. Field 65 must then come out equal to the case. It is the
+only episode that allows a status_error pulse.
+
 The sweep asserts the reset 0.1 ns to 61.3 ns after the clk_chip edge
 that takes a field's TLAST beat, in 13 steps of 5.1 ns, shorter than a
 clk_core period. The window spans the whole crossing of that beat. A chip
@@ -414,8 +428,8 @@ with its field checked. The plusargs +sweep_points and +sweep_step_ns
 change the sweep.
 
 A field made of two transfers would show as a framing error, which fails
-the run because no reset run allows a status_error pulse, or as symbols
-that differ from the case.
+the run because no other episode allows a status_error pulse, or as
+symbols that differ from the case.
 
 3.7 Early-end case
 ------------------
@@ -580,9 +594,98 @@ The following are not checked:
   every configuration getting one field. The reset runs rely on the
   identical fields of the repeat case for this;
 - the stall run with seeds other than 7, which are left to ``ARGS``;
-- the field numbers in the reset runs. They send the fields of the repeat
-  case again with the numbers of the case, whereas an upstream gives a
-  field that it sends again a new number. The discard of a configuration
-  whose field a chip reset lost is checked in the pairing run only;
+- the field numbers in the reset episodes other than the lost-field
+  episode. They send the fields of the repeat case again with the numbers
+  of the case, whereas an upstream gives a field that it sends again a new
+  number;
 - in the directed runs, the order of a field's inputs before the rise of
   status_busy, beyond what the symbols show.
+
+4 Mutant survivors
+==================
+
+The mutants check of the sign-off command repeats the twelve runs on
+mutated copies of the RTL, from a start of zeros and again from a start
+of ones. Seven mutants of its draw survive them, four of the 30 drawn over
+all modules and three of the 20 drawn in control logic (*Mutant survivors
+and the lost-field reset episode*, section 4). They are listed in the
+following table.
+
+.. table:: Mutant survivors
+
+   ======  =======  ====================  ===================================================
+   Number  Draw     Line                  Change
+   ======  =======  ====================  ===================================================
+   0       all      sequencer.sv:1593     vec_p read of the sigma^2 p term also in the
+                                          initial pass
+   8       all      clock_gate.sv:12      enable of the field-register clock gate held at 1
+   14      all      sync_cell.sv:14       second stage of bit 3 of the write pointer
+                                          synchronizer without reset
+   25      all      vector_update.sv:365  stage_code without reset
+   101     control  sequencer.sv:1686     chip_load without reset
+   106     control  field_queue.sv:69     field registers loaded in every cycle in which a
+                                          field waits, not only as field_valid rises
+   110     control  vector_update.sv:236  use_product_b also loaded by lane A's preparations
+   ======  =======  ====================  ===================================================
+
+Every mutant but 8 was also made by hand in a copy of the RTL, and all
+twelve runs passed on each copy from both starts. No stimulus that
+*Interface* allows makes any of them change an output, for the reasons
+below, so they are listed and not killed. The reasons were read from the
+RTL. Counters in a further copy of the RTL showed over the twelve runs
+that each change but that of mutant 25 takes effect and is then lost in
+the way described (*Mutant survivors and the lost-field reset episode*,
+section 2.2).
+
+- Mutant 0 reads vec_p in the last tap block of the initial pass, where
+  no other unit reads it. The word that the read register then holds is
+  taken by nothing, because the inner-product unit squares the written r
+  word for rho in that pass, and the vector update unit takes a p word
+  only at a fixed cycle after one of its own reads. The address of the
+  p = r write is not changed.
+- Mutant 8 holds open the gate of the field registers. These load the
+  field's parameters only with field_start, and the registers derived
+  from the mask take the same values again in every gated cycle, so the
+  gate saves power and changes no value. The proof of the sign-off
+  command has not replaced it.
+- Mutant 14 leaves a second synchronizer stage without reset. Its first
+  stage is cleared by the same reset, so the second stage takes 0 at the
+  first clk_core edge of the reset. Its only load, write_gray_held, is
+  held in reset over that edge, because either reset keeps the core side
+  of the FIFO in reset for several clk_core edges (*Interface*, section
+  7). The value that the stage held before the reset therefore reaches no
+  other flop.
+- Mutant 25 leaves stage_code without reset. stage_code shifts on the
+  same gated clock as stage_valid, which is reset, and the symbol queue
+  takes stage_code[3] only when stage_valid[3] is set. That bit is set
+  four edges after an issue, and the issue and those edges write
+  stage_code[0] to stage_code[3], so stage_code is always written after
+  a reset before it is read.
+- Mutant 101 leaves chip_load without reset. chip_load is in the enable
+  of its own clock gate, so a chip_load that is high when the core reset
+  falls is cleared at the first clk_core edge of the reset, from
+  chip_command, which the reset clears. The only other effect is one
+  load of the vector update unit's chip register at that edge. That
+  register reaches a lane only through a capture, and each capture is
+  issued with a chip request whose own chip load fills the register one
+  cycle before the capture takes it. The reset clears the capture
+  commands, so the extra value is replaced before any capture.
+- Mutant 106 loads the field registers again in every cycle in which a
+  field waits for the previous field's last symbol. The sequencer takes
+  them only at field_start, and their inputs do not change while a field
+  waits. The next configuration is held at its header, a response packet
+  is not taken while the waiting configuration has its set, the buffer
+  being read is full and is never the one written, and the read buffer
+  changes only at field_start or at a discard, which needs unequal
+  numbers.
+- Mutant 110 lets lane A's preparation set use_product_b. Lane B is
+  prepared only for the x update of the fused block, one cycle before
+  lane A, so its flag is replaced by lane A's for the fused words. Lane
+  A's product term is taken when p and beta are nonzero, and lane B's
+  when p and alpha_prev are nonzero. Both scalars are zero in iteration
+  1, since a field start clears them, and both are nonzero in later
+  iterations, since rho' = 0 or delta <= 0 ends the field before the
+  next forward pass and the vector format of a nonzero scalar has a
+  nonzero mantissa (*Arithmetic*, sections 6.1 and 7). Lane B's result
+  is used only in fused and residual words, and residual words take lane
+  A's flags.

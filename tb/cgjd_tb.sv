@@ -28,6 +28,7 @@ module cgjd_tb;
   localparam int LONG_STALL      = 40000;
   localparam int RESET_WORD      = 100;
   localparam int RANDOM_EPISODES = 4;
+  localparam int LOST_NUMBER     = 64;
 
   localparam logic [56:0] ALIGN_BEAT  = {8'h00, 1'b1, 48'h0};
   localparam logic [32:0] NULL_PACKET = {1'b1, 32'h0000_0000};
@@ -686,6 +687,7 @@ module cgjd_tb;
   longint busy_rise      = 0;
   longint last_end       = 0;
   int     error_pulses   = 0;
+  longint error_cycle    = -1;
 
   longint field_end_cycle  [MAX_OUTPUTS];
   real    field_end_ns     [MAX_OUTPUTS];
@@ -809,6 +811,7 @@ module cgjd_tb;
 
       if (status_error === 1'b1) begin
         error_pulses++;
+        error_cycle = core_cycle;
         if (error_pulses > errors_allowed)
           fail($sformatf("status_error pulse %0d, %0d expected in this run", error_pulses, errors_allowed));
       end
@@ -957,16 +960,27 @@ module cgjd_tb;
   longint clean_cycles      = 0;
   string  step              = "start-up";
 
-  task automatic queue_chip_field(int field);
-    for (int i = 0; i < chip_group_beats[field]; i++)
-      chip_queue.push_back('{realign: 1'b0, field: field, index: i, line: chip_group_first[field] + i,
-                             beat: case_chips[chip_group_first[field] + i]});
+  // A number of 0 to 255 replaces the case's field number on every beat
+  // and in the configuration header
+  task automatic queue_chip_field(int field, int number = -1);
+    logic [56:0] beat;
+    for (int i = 0; i < chip_group_beats[field]; i++) begin
+      beat = case_chips[chip_group_first[field] + i];
+      if (number >= 0)
+        beat[56:49] = 8'(number);
+      chip_queue.push_back('{realign: 1'b0, field: field, index: i, line: chip_group_first[field] + i, beat: beat});
+    end
   endtask
 
-  task automatic queue_resp_field(int field);
-    for (int i = resp_first[field]; i <= resp_last[field]; i++)
+  task automatic queue_resp_field(int field, int number = -1);
+    logic [32:0] word;
+    for (int i = resp_first[field]; i <= resp_last[field]; i++) begin
+      word = case_resp[i];
+      if (number >= 0 && i == resp_first[field])
+        word[23:16] = 8'(number);
       resp_queue.push_back('{field: field, index: i - resp_first[field], line: i,
-                             field_end: i == resp_last[field], word: case_resp[i]});
+                             field_end: i == resp_last[field], word: word});
+    end
   endtask
 
   // A field whose mask and responses equal those of the field before it
@@ -1175,6 +1189,49 @@ module cgjd_tb;
     end else begin
       resend_after_chip_reset(target, fields, resend_from, label);
     end
+    end_episode(target, label);
+  endtask
+
+  // An upstream that sends again gives new numbers. The configuration of
+  // the field that the chip reset cut must be discarded as the older one
+  // once field number + 1 is complete, before that field starts.
+  task automatic lost_field_episode(int number, int beat);
+    string  label;
+    int     next_number;
+    int     target;
+    int     errors_before;
+    longint complete_cycle;
+
+    label          = $sformatf("chip reset at beat %0d of field number %0d", beat, number);
+    step           = label;
+    next_number    = (number + 1) % 256;
+    target         = out_field + 1;
+    errors_before  = error_pulses;
+    errors_allowed = errors_allowed + 1;
+
+    queue_chip_field(0, number);
+    wait_chip_beat(0, beat);
+    #1.0;
+    pulse_reset(1'b0, 1'b1, label);
+
+    queue_resp_field(0, number);
+    queue_resp_field(0, next_number);
+    queue_chip_field(0, next_number);
+    wait_chip_beat(0, FIELD_BEATS - 1);
+    complete_cycle = core_cycle;
+    if (error_pulses != errors_before)
+      fail($sformatf("%s: status_error pulse before field number %0d was complete", label, next_number));
+
+    wait_fields(target);
+    if (error_pulses != errors_before + 1)
+      fail($sformatf("%s: %0d status_error pulses for the configuration of the lost field, 1 expected",
+                     label, error_pulses - errors_before));
+    else if (error_cycle <= complete_cycle || error_cycle >= busy_rise)
+      fail($sformatf("%s: status_error pulse at cycle %0d, expected after the last beat of field number %0d (cycle %0d) and before status_busy rose (cycle %0d)",
+                     label, error_cycle, next_number, complete_cycle, busy_rise));
+    else
+      $display("%s: configuration discarded %0d cycles after the last beat of field number %0d, which started %0d cycles later",
+               label, error_cycle - complete_cycle, next_number, busy_rise - error_cycle);
     end_episode(target, label);
   endtask
 
@@ -1593,6 +1650,7 @@ module cgjd_tb;
     clean_pass(1);
     reset_points(1'b1, 1'b0, "core");
     reset_points(1'b0, 1'b1, "chip");
+    lost_field_episode(LOST_NUMBER, 200);
     reset_points(1'b1, 1'b1, "both");
     random_resets();
     reset_chain(1'b1, 1'b0, "core");
