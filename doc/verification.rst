@@ -689,3 +689,31 @@ section 2.2).
   nonzero mantissa (*Arithmetic*, sections 6.1 and 7). Lane B's result
   is used only in fused and residual words, and residual words take lane
   A's flags.
+
+5 Floorplan and scan check
+==========================
+
+``make check-floorplan`` holds the placed layout and the layout scripts
+to the floorplan and scan targets of *Specification*, sections 5 and 7.
+Besides the macro rows, keep-outs, utilization, pin sides, supply taps
+and routing layers, it holds the scan settings of the layout scripts to
+8 chains balanced within 10%, and the scan ports to the west edge. On a
+stitched layout it also traces every chain from its scan_in port to its
+scan_out port, through buffers, inverters, scan flops and lockup
+latches. It checks the number of chains, the ratio of the longest chain
+to the shortest (at most 1.10), that every scan flop lies on exactly one
+chain, and that no chain ends on a synchronizer's first stage. The
+placed layout in CI is not yet stitched, so only the settings and ports
+are checked there. ``make check-floorplan-final`` runs it on the routed
+layout, where the clock trees and repair have added cells, and holds the
+block's utilization to 50 to 65% in place of the starting band.
+
+``make check-floorplan-bad`` runs the check on a planted floorplan, which
+must be refused on each of its faults: five floorplan faults, six scan
+faults (three chains, a cut chain, unbalanced chains, a chain ending on a
+first stage, a flop on no chain and a scan port off the west edge), a
+copy of the layout scripts with 7 chains and a balance limit of 0.5,
+and the utilization of a routed layout.
+
+The check does not verify that a chain changes clock only through a
+lockup latch, nor the polarity of a chain through inverters.
