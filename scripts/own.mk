@@ -149,17 +149,24 @@ endif
 power_environment = POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(POWER_DIR)/$(TOP).def POWER_SDC=$(FUNC_SDC) \
                     POWER_PARASITICS=$(POWER_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.net.saif $(POWER_DIR)/%.saif $(POWER_DIR)/%.json
+.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.net.saif $(POWER_DIR)/%.saif $(POWER_DIR)/%.json $(POWER_DIR)/%.sdf
 
-# The netlist and layout are copied, so that a new layout cannot mix
-# with runs in progress.
-$(POWER_DIR)/$(TOP).v: $(FLOW_DIR)/$(POWER_STAGE).v
-	@mkdir -p $(@D)
-	cp $< $@
+# The layout is taken as it stands in FLOW_DIR, and no layout stage is
+# started from here, so that a frozen copy of a layout can be analysed.
+# Its netlist and DEF are copied when their content changes, so that a
+# new layout cannot mix with runs in progress.
+POWER_LAYOUT = $(FLOW_DIR)/$(POWER_STAGE)
 
-$(POWER_DIR)/$(TOP).def: $(FLOW_DIR)/$(POWER_STAGE).def
-	@mkdir -p $(@D)
-	cp $< $@
+$(POWER_DIR)/layout.sum: FORCE
+	@test -s $(POWER_LAYOUT).v && test -s $(POWER_LAYOUT).def || { echo "no $(POWER_STAGE).v and .def in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(@D) && cat $(POWER_LAYOUT).v $(POWER_LAYOUT).def | sha256sum > $@.new && \
+	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_DIR)/$(TOP).v: $(POWER_DIR)/layout.sum
+	cp $(POWER_LAYOUT).v $@
+
+$(POWER_DIR)/$(TOP).def: $(POWER_DIR)/layout.sum
+	cp $(POWER_LAYOUT).def $@
 
 $(POWER_DIR)/files.f: $(POWER_DIR)/$(TOP).v
 	@printf '%s\n' $(KIT_CELLS) $(SRAM_MODELS) $< $(BENCH_SOURCES) > $@
@@ -193,11 +200,15 @@ $(POWER_DIR)/$(TOP).spef: $(POWER_DIR)/$(TOP).def scripts/power.tcl $(FUNC_SDC)
 	$(power_environment) $(ANALYZE_POWER) scripts/power.tcl > $(POWER_DIR)/extract.log 2>&1 || { tail -n 20 $(POWER_DIR)/extract.log; exit 1; }
 	@test -s $@
 
+# Power by group, and by cell for the reports
 $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(filter-out placement,$(POWER_PARASITICS)) $(POWER_DIR)/$(TOP).def scripts/power.tcl
-	$(power_environment) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@.new \
+	$(power_environment) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@.new POWER_INSTANCES=$(POWER_DIR)/$*.cells.json \
 	    $(ANALYZE_POWER) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
 	@grep -q '^unannotated *0$$' $(POWER_DIR)/$*.power.log || { grep -A 20 '^saif' $(POWER_DIR)/$*.power.log; echo "pins without activity"; exit 1; }
 	@mv $@.new $@
+
+$(POWER_DIR)/%.cells.json: $(POWER_DIR)/%.json
+	@test -s $@ || { echo "no $@: remove $< and run again"; exit 1; }
 
 power_check = python3 scripts/power_check.py --period-ns $(BENCH_PERIOD_NS) \
               $(foreach run,$(POWER_RUNS),--$(run)-log $(POWER_DIR)/$(run).log \
@@ -217,3 +228,106 @@ power-bad: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json)
 	@test $$(grep -c '^FAIL' $(POWER_DIR)/power_bad.txt) -eq 2 || { cat $(POWER_DIR)/power_bad.txt; exit 1; }
 	@grep '^FAIL' $(POWER_DIR)/power_bad.txt
 	@echo "the power check refused limits of 1% and 5% of full load"
+
+# ---------------------------------------------------------------
+# Power reports
+# ---------------------------------------------------------------
+
+# One report a run, from the analyses above, with no simulation of its own
+POWER_REPORT_DIR = $(POWER_DIR)/reports
+POWER_REPORTS    = $(foreach run,$(POWER_RUNS),$(POWER_REPORT_DIR)/$(run).rpt)
+
+power_report = python3 scripts/power_report.py --period-ns $(BENCH_PERIOD_NS) --netlist $(POWER_DIR)/$(TOP).v \
+               $(addprefix --liberty ,$(TYPICAL_LIBS)) --parasitics $(POWER_PARASITICS) \
+               $(foreach run,$(POWER_RUNS),--$(run)-log $(POWER_DIR)/$(run).log --$(run)-saif $(POWER_DIR)/$(run).saif \
+                   --$(run)-power $(POWER_DIR)/$(run).json --$(run)-cells $(POWER_DIR)/$(run).cells.json \
+                   --$(run)-analysis $(POWER_DIR)/$(run).power.log)
+
+$(POWER_REPORTS): $(POWER_REPORT_DIR)/%.rpt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json) \
+                  $(POWER_DIR)/%.cells.json scripts/power_report.py scripts/power_check.py scripts/netlist.py
+	@mkdir -p $(@D)
+	$(power_report) $* --out $@.new
+	@mv $@.new $@
+
+.PHONY: power-reports power-reports-bad power-glitch
+
+power-reports: $(POWER_REPORTS)
+	@for report in $^; do printf '%-48s %s mW\n' $$report "$$(awk '$$1 == "total" { print $$5; exit }' $$report)"; done
+	@grep -E '^  (idle|quarter load),' $(firstword $^)
+
+# Copies of the idle inputs, one with a cell's leakage left out and one
+# whose analysis log has lost its count of pins without activity, must
+# each be refused.
+POWER_BAD_DIR = $(POWER_REPORT_DIR)/bad
+
+power-reports-bad: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json) $(POWER_DIR)/idle.cells.json
+	@mkdir -p $(POWER_BAD_DIR)
+	@sed '0,/"leakage"/{/"leakage"/d}' $(POWER_DIR)/idle.cells.json > $(POWER_BAD_DIR)/idle.cells.json
+	@sed '/^unannotated/d' $(POWER_DIR)/idle.power.log > $(POWER_BAD_DIR)/idle.power.log
+	@for fault in cells:idle.cells.json analysis:idle.power.log; do \
+	    if $(power_report) idle --idle-$${fault%%:*} $(POWER_BAD_DIR)/$${fault#*:} --out $(POWER_BAD_DIR)/idle.rpt \
+	        2> $(POWER_BAD_DIR)/$${fault%%:*}.txt; then \
+	        echo "the report passed the idle $${fault%%:*} file with a fault"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $(POWER_BAD_DIR)/$${fault%%:*}.txt || exit 1; \
+	done
+	@echo "the report refused both faulty copies"
+
+# ---------------------------------------------------------------
+# Glitch share
+# ---------------------------------------------------------------
+
+# The first GLITCH_CYCLES clk_core cycles of the full-load window hold
+# field 0 and every one of its symbols. They run once more without
+# delays and once with the routed delays, and the two are analysed alike.
+GLITCH_CYCLES = 101000
+GLITCH_REPORT = $(POWER_REPORT_DIR)/glitch.rpt
+
+glitch_window = from=$$(awk '$$1 == "FIGURE" && $$2 == "workload_start_ns" { printf "%.0f", $$3 * 1000 }' $(POWER_DIR)/workload.log); \
+                test -n "$$from" || { echo "$(POWER_DIR)/workload.log: no workload_start_ns"; exit 1; }; \
+                to=$$(awk -v from=$$from 'BEGIN { printf "%.0f", from + $(GLITCH_CYCLES) * $(BENCH_PERIOD_NS) * 1000 }')
+
+# Typical delays, written by the router from the same DEF and extraction
+# as the power analysis, on one thread like every other job here
+$(POWER_DIR)/$(TOP).sdf: override THREADS = 1
+$(POWER_DIR)/$(TOP).sdf: $(filter-out placement,$(POWER_PARASITICS)) $(POWER_DIR)/$(TOP).def scripts/power.tcl $(FUNC_SDC)
+	$(power_environment) POWER_SDF=$@.new $(ROUTER) scripts/power.tcl > $(POWER_DIR)/sdf.log 2>&1 || { tail -n 20 $(POWER_DIR)/sdf.log; exit 1; }
+	@mv $@.new $@
+
+$(POWER_DIR)/glitch_zero.net.saif: $(POWER_DIR)/workload.log
+	@$(glitch_window); echo "activity without delays from $$from ps to $$to ps"; \
+	$(call simulate,$(POWER_DIR)/files.f,$(BENCH_TOP),$(call activity,$@.new,$$from,$$to,$(POWER_DIR)/glitch_zero.status) \
+	    +test=workload +period_ns=$(BENCH_PERIOD_NS)) > $(POWER_DIR)/glitch_zero.activity.log 2>&1; \
+	$(call activity_ended,$(POWER_DIR)/glitch_zero.status,$$to) || \
+	    { tail -n 20 $(POWER_DIR)/glitch_zero.activity.log; cat $(POWER_DIR)/glitch_zero.status; exit 1; }
+	@mv $@.new $@
+
+# Timing checks are listed, not enforced: see tools/own.mk
+$(POWER_DIR)/glitch_delays.net.saif: $(POWER_DIR)/workload.log $(POWER_DIR)/$(TOP).sdf
+	@$(glitch_window); echo "activity with routed delays from $$from ps to $$to ps"; \
+	$(call simulate_delays,$(POWER_DIR)/files.f,$(BENCH_TOP),$(POWER_DIR)/$(TOP).sdf,$(POWER_DIR)/glitch_delays.checks.txt, \
+	    $(call activity,$@.new,$$from,$$to,$(POWER_DIR)/glitch_delays.status) +test=workload +period_ns=$(BENCH_PERIOD_NS)) \
+	    > $(POWER_DIR)/glitch_delays.activity.log 2>&1; \
+	$(call activity_ended,$(POWER_DIR)/glitch_delays.status,$$to) || \
+	    { tail -n 20 $(POWER_DIR)/glitch_delays.activity.log; cat $(POWER_DIR)/glitch_delays.status; exit 1; }
+	@mv $@.new $@
+
+$(POWER_DIR)/glitch_delays.summary: $(POWER_DIR)/glitch_delays.net.saif
+	@$(call delays_summary,$(POWER_DIR)/glitch_delays.activity.log,$(POWER_DIR)/glitch_delays.checks.txt) > $@.new
+	@mv $@.new $@
+
+# Either run fails here on a testbench failure inside the window
+$(GLITCH_REPORT): $(foreach kind,delays zero,$(POWER_DIR)/glitch_$(kind).json $(POWER_DIR)/glitch_$(kind).cells.json) \
+                  $(POWER_DIR)/glitch_delays.summary $(POWER_DIR)/workload.json \
+                  scripts/power_report.py scripts/power_check.py scripts/netlist.py
+	@mkdir -p $(@D)
+	@$(glitch_window); \
+	$(power_report) glitch --from-ps $$from --to-ps $$to --sdf $(POWER_DIR)/$(TOP).sdf \
+	    $(foreach kind,zero delays,--$(kind)-log $(POWER_DIR)/glitch_$(kind).activity.log --$(kind)-saif $(POWER_DIR)/glitch_$(kind).saif \
+	        --$(kind)-power $(POWER_DIR)/glitch_$(kind).json --$(kind)-cells $(POWER_DIR)/glitch_$(kind).cells.json \
+	        --$(kind)-analysis $(POWER_DIR)/glitch_$(kind).power.log) \
+	    --summary $(POWER_DIR)/glitch_delays.summary --out $@.new
+	@mv $@.new $@
+
+power-glitch: $(GLITCH_REPORT)
+	@cat $<

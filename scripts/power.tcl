@@ -66,4 +66,15 @@ if {[info exists ::env(POWER_SAIF)]} {
     report_activity_annotation
     report_power -digits 6
     report_power -digits 6 -format json > $::env(POWER_REPORT)
+    if {[info exists ::env(POWER_INSTANCES)]} {
+        report_power -instances [get_cells *] -digits 6 -format json > $::env(POWER_INSTANCES)
+    }
+}
+
+# ---------------------------------------------------------------
+# Delays for the simulator
+# ---------------------------------------------------------------
+
+if {[info exists ::env(POWER_SDF)]} {
+    write_sdf -include_typ $::env(POWER_SDF)
 }

@@ -61,6 +61,18 @@ def window(run, log, saif, period_ns):
     return values[start], values[end], length
 
 
+def load_figures(windows, powers, period_ns):
+    """Full load, idle standard-cell power and the quarter load's subframe average, in W."""
+    subframe_ns = SUBFRAME_CYCLES * period_ns
+    quarter_ns = windows["quarter"][2]
+    idle_total = powers["idle"]["Total"]
+    return {
+        "full": powers["workload"]["Total"],
+        "idle_cells": idle_total - powers["idle"]["Macro"],
+        "quarter": (powers["quarter"]["Total"] * quarter_ns + idle_total * max(subframe_ns - quarter_ns, 0.0)) / subframe_ns,
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     for run in ("workload", "quarter", "idle"):
@@ -91,10 +103,8 @@ def main():
     if quarter_ns > subframe_ns:
         failures.append(f"quarter window {quarter_ns:.3f} ns overruns the subframe")
 
-    full = powers["workload"]["Total"]
-    idle_total = powers["idle"]["Total"]
-    idle_cells = idle_total - powers["idle"]["Macro"]
-    quarter = (powers["quarter"]["Total"] * quarter_ns + idle_total * max(subframe_ns - quarter_ns, 0.0)) / subframe_ns
+    load = load_figures(windows, powers, args.period_ns)
+    full, idle_cells, quarter = load["full"], load["idle_cells"], load["quarter"]
 
     print("Windows (ns)")
     for run, (start, end, length) in windows.items():
