@@ -92,6 +92,7 @@ signoff-build:
 
 # Only SIGNOFF PASS passes: an open item exits 0 as well.
 signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/cgjd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	    code=$$?; tail -1 $(SIGNOFF_OUT).log; test $$code = 0
 	@test "$$(tail -1 $(SIGNOFF_OUT).log)" = "SIGNOFF PASS"
