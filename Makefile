@@ -52,7 +52,7 @@ include tools/tools.mk
 # log and its exit status in ITEM_DIR, and the run ends with one line an
 # item.
 SIGNOFF_OUT   ?= $(BUILD)/signoff/cgjd
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 ITEM_DIR       = $(BUILD)/signoff-items
 
@@ -65,7 +65,7 @@ SIGNOFF_ITEMS = signoff-run \
                 check-floorplan-final check-floorplan-bad \
                 insertion-delay timing-record pin-map
 
-.PHONY: signoff signoff-build signoff-run check-floorplan-final
+.PHONY: signoff signoff-build signoff-run signoff-summary check-floorplan-final
 
 signoff:
 	@rm -rf $(ITEM_DIR) && mkdir -p $(ITEM_DIR) && date -u '+started %F %T UTC' | tee $(ITEM_DIR)/times.txt
@@ -75,6 +75,10 @@ signoff:
 	    $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_ITEMS:%=$(ITEM_DIR)/%.status); \
 	fi; true
 	@date -u '+ended %F %T UTC' | tee -a $(ITEM_DIR)/times.txt
+	@$(MAKE) --no-print-directory signoff-summary
+
+# One line an item, from the logs and statuses in ITEM_DIR
+signoff-summary:
 	@failed=0; \
 	for item in build $(SIGNOFF_ITEMS); do \
 	    status=$$(cat $(ITEM_DIR)/$$item.status 2>/dev/null); \
@@ -90,7 +94,9 @@ signoff-build:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff HANDOFF_POWER=0
 
-# Only SIGNOFF PASS passes: an open item exits 0 as well.
+# Only SIGNOFF PASS passes: an open item exits 0 as well. A release
+# takes SIGNOFF_FLAGS=--release. The record of main figures is written
+# by a run of its own (--record), since a release compares with it.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/cgjd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
