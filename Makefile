@@ -101,7 +101,7 @@ signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/cgjd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
 	    code=$$?; tail -1 $(SIGNOFF_OUT).log; test $$code = 0
-	@test "$$(tail -1 $(SIGNOFF_OUT).log)" = "SIGNOFF PASS"
+	@case "$$(tail -1 $(SIGNOFF_OUT).log)" in "SIGNOFF PASS "*) ;; *) exit 1;; esac
 
 # The floorplan check on the routed DEF, with the clock trees and the
 # repair and hold cells
