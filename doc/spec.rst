@@ -241,12 +241,19 @@ clk_core      133 MHz                     7.518        everything but the chip s
 clk_chip      40.96 MHz, asynchronous     24.414       chip input register, crossing FIFO write side
 ============  ==========================  ===========  ================================================
 
+Timing is judged at the slow corner (1.08 V, 125 C) with the maximum
+wire capacitance, 12% over nominal extraction, and at the fast corner
+(1.32 V, -40 C) with the minimum, 12% under it, each with 5% on-chip
+variation. The layout flow reads its extracted wires in the same way
+from routing on, so that its repairs see the corners that sign-off
+judges (*Setup repair on the extracted wires*).
+
 There are two modes. In ``func``, test_mode and scan_en are 0. In
 ``shift``, both are 1 and both clock ports carry the 25 MHz scan shift
 clock (40 ns).
 
-The chip-rate crossing is an asynchronous FIFO of 8 entries of 49 bits (a
-beat with its TLAST) with Gray-coded pointers and two-stage synchronizers
+The chip-rate crossing is an asynchronous FIFO of 8 entries of 57 bits (a
+beat with its field number and TLAST) with Gray-coded pointers and two-stage synchronizers
 behind ``sync_cell``. Chips are packed into two-chip words on the core
 side. The resets and their minimum lengths are given in *Interface*,
 section 7. Either reset puts both sides of the FIFO in reset, and the far
@@ -264,6 +271,108 @@ includes its unit's activity.
 Full scan uses 8 chains balanced within 10%. A chain that passes from one
 clock to the other does so through a lockup latch, and no chain ends on a
 synchronizer's first stage.
+
+5.1 Timing exceptions
+---------------------
+
+The constraints hold ten exceptions. Each path exception either joins
+the two asynchronous clocks or starts at an unclocked reset port, so none
+lies inside one clock and none cuts a path between two registers of one
+clock. The setup side of every crossing
+stays timed, bounded to one core period. In shift mode both clock ports
+carry the one tester clock, the crossing exceptions are not applied, and
+the paths between the clocks are timed for setup and hold.
+
+The endpoint counts are sign-off's own, from its exception audit in the
+whole sign-off run on the layout before the closure work (*Whole
+sign-off run*, run 2), 5,736 endpoints in all. On the final layout the
+release run counts 5,732 (*Closure and release*), with 63 and 6
+endpoints under E3 and E4 in place of 64 and 7. The register groups
+below were read on the earlier layout and were not read again. A router session on the same layout listed the
+endpoints of paths from and to the objects of each exception and found
+the same counts (*Timing record of the frozen layout*, section 3). The
+exceptions are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - No.
+     - Exception as written
+     - Modes
+     - Endpoints
+     - Reason
+   * - E1
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - func
+     - none
+     - The chip holds test_mode low outside test, so every reset
+       synchronizer's output stands in place of its reset port.
+   * - E2
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - func
+     - none
+     - The chip holds scan_en low outside test, so the clock gates follow
+       their units' enables alone.
+   * - E3
+     - ``set_max_delay 7.518 -ignore_clock_latency -from [get_clocks
+       clk_chip] -to [get_clocks clk_core]``
+     - func
+     - 64: the crossing FIFO's read word register (beat_data, beat_user,
+       beat_last, 57 bits), the first stages of the four write pointer
+       synchronizers (write_sync), and the scan inputs of the three
+       clk_core flops behind the lockup latches.
+     - A FIFO word is read only after its Gray write pointer has passed
+       a synchronizer. The bound of one core period at zero clock latency
+       keeps each crossing shorter than that wait.
+   * - E4
+     - ``set_max_delay 7.518 -ignore_clock_latency -from [get_clocks
+       clk_core] -to [get_clocks clk_chip]``
+     - func
+     - 7: the first stages of the four read pointer synchronizers
+       (read_sync), and the scan inputs of the three FIFO entry flops that
+       scan_in[0] to scan_in[2] feed.
+     - As E3, for the Gray read pointer.
+   * - E5
+     - ``set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks
+       clk_core]``
+     - func
+     - The 64 of E3.
+     - Hold between asynchronous clocks has no meaning.
+   * - E6
+     - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks
+       clk_chip]``
+     - func
+     - The 7 of E4.
+     - As E5.
+   * - E7
+     - ``set_max_delay 7.518 -ignore_clock_latency -from $resets``
+     - func, shift
+     - func 11: the reset pins of both stages of the two reset
+       synchronizers, the first stages of the two far-side synchronizers,
+       the s_chip_tready register, and the reset inputs of the four
+       test-mode reset multiplexers. shift 2,786: the reset pins of the
+       2,784 registers with a reset, which test_mode joins to the reset
+       ports, and the two far-side first stages.
+     - rst_core_n and rst_chip_n are asserted asynchronously and released
+       through a synchronizer in their own domain. The bound of one core
+       period holds the spread of a release across the block.
+   * - E8
+     - ``set_false_path -hold -from $resets``
+     - func, shift
+     - The endpoints of E7 in each mode.
+     - No clock launches the reset ports, so hold has no reference edge.
+   * - E9
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - shift
+     - none
+     - Shift mode holds test_mode high, which bypasses the reset
+       synchronizers so that shifting never resets the chains.
+   * - E10
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - shift
+     - none
+     - Shift mode holds scan_en high, which selects the chains.
 
 6 Interfaces
 ============
@@ -309,16 +418,21 @@ The lane strip between rows S and M holds the lanes, two on each side of
 the centre, with the inner-product, step-size and vector update units at
 the centre and the egress at the vec_x opening. The north strip between
 rows M and N holds the ingress, with the crossing at its west end, and the
-sequencer. Buses between the strips pass through the row M openings or
-over the macros on Metal5 and TopMetal1, since the SRAMs block Metal1 to
-Metal4 only. Every bus longer than about 800 um carries a register stage.
+sequencer. Buses between the strips pass through the row M openings, through
+the channels between row M's SRAMs, or over the macros on Metal5 and
+TopMetal1, since the SRAMs block Metal1 to Metal4 only. The channels of
+row M are 60 um wide, three keep-outs, and hold no rows, so that they
+carry no rails and leave Metal2 and Metal4 to the wires that cross the
+row (*Global route overflow*, section 5). Every bus longer than about 800 um carries a register stage.
 
 7.2 Supply
 ----------
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid. The grid has Metal1 rails, Metal5 straps across the SRAM rows (the
-SRAM supply pins run upright on Metal4) and TopMetal1 straps. Supply
+SRAM supply pins run upright on Metal4) and TopMetal1 straps, which meet
+the rails through stacked vias of two cuts to keep Metal2 and Metal4
+tracks free beside them. Supply
 enters at exactly five taps for each of VDD and VSS, on TopMetal1 at the
 core's centre line, at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10. These are
 the block's supply pins and the sign-off sources. The static drop limit is
@@ -370,6 +484,43 @@ Row M's height shares the space between the rows in proportion to the two
 strips' cell areas (78.7% in the lane strip). The free core area outside
 macros and keep-outs is 2,446,683 um2, so the frozen netlist fills 53.9%
 of it before scan stitching, the clock tree and repair.
+
+7.5 Clock insertion delay
+-------------------------
+
+The chip integration balances the block's clocks with both neighbours
+from the insertion delays in the following table. Each figure is the
+propagated arrival of the rising clock edge at a clock pin, with no
+source latency, taken midway between the pin's early and late arrival
+under the derates of the constraints. Latest is the largest late
+arrival. Register pins are those of the flops and the lockup latches,
+and clock gates count as part of the tree. The figures come from
+``make insertion-delay`` on the frozen layout, one router session a
+corner with that corner's views and the parasitics of the whole sign-off
+run (*Whole sign-off run*, run 2), on the layout before the closure
+work. On the final layout the script refuses sign-off's slow parasitics,
+because one repair buffer drives no load and its net has none, so the
+table has not been made again there. The flow's own report on the final
+layout gives at most 2.596 ns for clk_core and 1.064 ns for clk_chip at
+the slow corner, and sign-off's register mean for clk_core is 2.295 ns
+(*Closure and release*).
+
+========  ========  ======  ======  =============  =========  ============  ===========
+Clock     Sinks     Count   Corner  Smallest (ns)  Mean (ns)  Largest (ns)  Latest (ns)
+========  ========  ======  ======  =============  =========  ============  ===========
+clk_core  register  10,810  slow    2.126          2.265      2.436         2.558
+clk_core  register  10,810  fast    0.932          0.994      1.081         1.135
+clk_core  SRAM      14      slow    1.415          1.513      1.601         1.681
+clk_core  SRAM      14      fast    0.635          0.676      0.714         0.749
+clk_chip  register  539     slow    0.958          0.989      1.010         1.061
+clk_chip  register  539     fast    0.393          0.411      0.420         0.441
+========  ========  ======  ======  =============  =========  ============  ===========
+
+Sign-off's clock latency (2.265 ns for clk_core at the slow corner) is
+the register mean of this table, while ``make clock-tree`` reports the
+largest late arrival over register and SRAM pins on the flow's own
+extraction (2.492 ns), which lies 0.066 ns below the same figure on
+sign-off's parasitics.
 
 8 Sign-off names and targets
 ============================
