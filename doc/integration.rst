@@ -1,0 +1,323 @@
+.. ---------------------------------------------------------------
+.. integration.rst: placing the detector block on the chip
+.. ---------------------------------------------------------------
+
+=====================================
+CGJD integration
+=====================================
+
+1 Block
+=======
+
+The chip carries three instances of ``cgjd``, one per carrier, each
+between the channel estimator to the north and the symbol decoder to the
+south. Every instance is the same hard block, routed to GDS on a fixed
+outline with its own supply grid, clock trees and scan chains. The chip
+meets it at the signal pins of three edges and at ten supply taps on
+TopMetal1, and nowhere else.
+
+The layout figures below come from the final routed layout of release
+1.0, and the sign-off figures from its release run (*Closure and
+release*, table ``runs/signoff.csv``). The tables of pins and taps are
+generated from the routed DEF and the IR analysis of that run, and
+``make pin-map`` writes them again after either changes.
+
+1.1 Outline
+-----------
+
+The outline is the one fixed at RTL freeze (*Specification*, section
+7.4), and the routed DEF has exactly that core and die.
+
+.. include:: integration_pins.rst
+   :start-after: .. part outline
+   :end-before: .. part pins
+
+The layers at the block's boundary are given in the following table.
+
+.. table:: Layers
+
+   ===========================  ====================================================
+   Use                          Layers
+   ===========================  ====================================================
+   Signal pins                  Metal2 on the north and south edges, Metal3 on the
+                                west edge
+   Supply taps                  TopMetal1
+   Routing inside the block     Metal1 to TopMetal1
+   Left to the chip             TopMetal2, over the whole block
+   ===========================  ====================================================
+
+1.2 Pins
+--------
+
+The ports, their clocks and the rules seen at them are given in
+*Interface*, section 2. The placement of the port groups on the edges is
+given in *Specification*, section 6.
+
+.. include:: integration_pins.rst
+   :start-after: .. part pins
+   :end-before: .. part taps
+
+2 Supply
+========
+
+2.1 Taps
+--------
+
+Supply enters the block at exactly five taps for each of VDD and VSS, on
+TopMetal1 at the core's centre line (*Specification*, section 7.2). Each
+tap is a block pin on the TopMetal1 strap nearest to x = W/10, 3W/10,
+5W/10, 7W/10 or 9W/10 from the core's west edge, for a core width W, and
+the VDD tap of each pair lies west of the VSS tap. The chip's TopMetal2
+grid must meet every tap.
+
+.. include:: integration_pins.rst
+   :start-after: .. part taps
+   :end-before: .. part end
+
+The two taps of a pair stand 2.0 um apart on one centre line. A TopMetal2
+strap in that layer's preferred horizontal direction would therefore
+cross both rails. The chip grid must meet each tap with a shape of its
+own, for example a vertical TopMetal2 strap of at most the tap's 2.2 um
+width, which keeps the 2.0 um spacing between the two straps of a pair.
+
+2.2 Current
+-----------
+
+The tap currents come from the static IR analysis of the whole sign-off
+run. That analysis holds the ten taps at ideal supply, draws the
+workload power of every instance from the grid at its place and solves
+the grid. Each tap's current is the sum of the currents in the grid
+segments that leave it, and the five currents of a rail add up to the
+full-load power over the 1.2 V supply. ``make pin-map`` fails when they
+do not, within 1%.
+
+The currents follow the load along the block, which is lightest at the
+west end and heaviest in the fourth fifth of the core width. At 1.25
+times full-load power every current scales by 1.25.
+
+2.3 IR drop
+-----------
+
+The block's own share of static IR drop is 2% per rail at 1.25 times
+full-load power, judged as 1.6% at full-load power itself
+(*Specification*, section 7.2). It is counted from the taps, so the drop
+of the chip grid up to the taps adds to it. A cell of the block sees both.
+
+The figures of the release run are given in the following table.
+They will change with the layout and the workload, and are the last
+measured.
+
+.. table:: Power and static IR drop
+
+   ==================================  ====================  =========
+   Figure                              Value                 Limit
+   ==================================  ====================  =========
+   Full-load power, workload window    62.39 mW              \
+   Current per rail at 1.2 V           52.00 mA              \
+   Static IR drop, VDD (worst rail)    1.223% (14.7 mV)      1.6%
+   Static IR drop, VSS                 1.208% (14.5 mV)      1.6%
+   ==================================  ====================  =========
+
+3 Clocks and timing
+===================
+
+3.1 Clock ports
+---------------
+
+Both clocks enter at the west edge. The clock ports are given in the
+following table (*Specification*, section 5).
+
+.. table:: Clock ports
+
+   ========  =========================  ===========  ====================  ==================================
+   Port      Frequency, func mode       Period (ns)  Shift mode            Domain
+   ========  =========================  ===========  ====================  ==================================
+   clk_core  133 MHz                    7.518        25 MHz (40 ns)        everything but the chip side of
+                                                                           the crossing
+   clk_chip  40.96 MHz, asynchronous    24.414       25 MHz (40 ns)        chip input register, write side
+                                                                           of the crossing FIFO
+   ========  =========================  ===========  ====================  ==================================
+
+clk_core runs on a buffered trunk along the lane strip to local trees, and
+clk_chip serves only the north-west corner (*Specification*, section
+7.3). The crossing between the two is inside the block, so the chip
+needs no phase relation between them in func mode.
+
+3.2 Insertion delay
+-------------------
+
+The budgets of the clocked ports count from the mean arrival of their
+clock at the block's registers, not from the clock port. The chip's clock tree must
+therefore clock the registers of the channel estimator and the symbol
+decoder that face the block at that mean arrival, which lies one
+insertion delay of the block after its clock port. The smallest and
+largest insertion delay of each clock at the slow and fast corners are
+given in the *Specification*, section 7.5 (Clock insertion delay). The registers on port paths lie within 0.107 ns of the mean arrival
+(port skew of the release run).
+
+3.3 Port budgets
+----------------
+
+The port budgets are given in the following table. An input budget is
+the external delay that the block allows after the mean clock arrival,
+as a least and a largest figure, and an output budget is the external
+setup (largest) and hold (least) time that the receiving side may
+claim. Every port, the clock ports included, was timed with the given
+cell driving it and the given load on it.
+
+.. table:: Port budgets
+
+   ==============================  =========  ================  ===========  ============  =========  ===========
+   Ports                           Clock      Input (ns)        Output (ns)  Driver        Load (fF)  Modes
+   ==============================  =========  ================  ===========  ============  =========  ===========
+   s_chip_tdata, s_chip_tuser,     clk_chip   0.0 to 9.8        0.0 to 9.8   sg13g2_buf_2  20         func, shift
+   s_chip_tvalid, s_chip_tlast,
+   s_chip_tready
+   s_resp_tdata, s_resp_tvalid,    clk_core   0.0 to 3.0        0.0 to 3.0   sg13g2_buf_2  20         func, shift
+   s_resp_tlast, s_resp_tready
+   m_sym_tdata, m_sym_tuser,       clk_core   0.0 to 3.4        0.0 to 3.4   sg13g2_buf_2  20         func, shift
+   m_sym_tvalid, m_sym_tlast,
+   m_sym_tready
+   status_busy, status_error       clk_core   \                 0.0 to 3.4   sg13g2_buf_2  20         func, shift
+   scan_in, scan_out               clk_core   0.0 to 3.0        0.0 to 3.0   sg13g2_buf_2  20         func, shift
+   test_mode, scan_en              clk_core   0.0, static       \            sg13g2_buf_2  \          func, shift
+   rst_core_n, rst_chip_n          none       port to register  \            sg13g2_buf_2  \          func, shift
+                                              at most 7.518
+   clk_core, clk_chip              \          \                 \            sg13g2_buf_2  \          func, shift
+   ==============================  =========  ================  ===========  ============  =========  ===========
+
+The stream budgets of func mode, the clock periods and the default
+driver and load are the specification's locked limits
+(``signoff/cgjd.limits.toml``). The status, scan and shift-mode entries
+are set in ``signoff/cgjd.toml``, and ``constraints/cgjd_interface.sdc``
+holds every one of them. In shift mode the same budgets count against
+the 40 ns shift clock. Sign-off holds test_mode and scan_en by case
+analysis in each mode, so no path from them is signed off. The resets
+have no hold check, because no clock launches them.
+
+The budgets are met with an uncertainty of 250 ps for setup and 50 ps
+for hold, and 5% early and late derates on cells and nets, at the slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
+
+4 Resets
+========
+
+The effect of each reset and its minimum length are given in
+*Interface*, section 7. The chip must do the following:
+
+- Drive rst_core_n and rst_chip_n each from the reset of its own domain.
+  Either can be asserted asynchronously. The block releases each through
+  a two-stage synchronizer in its own domain, so the chip needs no
+  synchronizer ahead of the ports.
+- Hold each reset low for at least its minimum length, with both clocks
+  running.
+- Have the upstream send one beat with s_chip_tlast high on the chip
+  stream and one null packet on s_resp after every reset of its own and
+  after power-up (*Interface*, section 7).
+- Hold both resets high while shifting. In test_mode every reset
+  synchronizer passes its port straight through, so a low reset port
+  clears the chains.
+
+5 Scan
+======
+
+The block has full scan in 8 chains, all on the west edge. Chain N runs
+from scan_in[N] to scan_out[N]. The chains of the routed layout are given
+in the following table, from its stitching report.
+
+.. table:: Scan chains
+
+   =====  ======  ==============  ==============
+   Chain  Flops   clk_chip flops  Lockup latches
+   =====  ======  ==============  ==============
+   0      1,419   446             1
+   1      1,418   85              1
+   2      1,419   5               1
+   3      1,417   0               0
+   4      1,418   0               0
+   5      1,418   0               0
+   6      1,419   0               0
+   7      1,418   0               0
+   Total  11,346  536             3
+   =====  ======  ==============  ==============
+
+Chains 0, 1 and 2 start with their clk_chip flops and pass to clk_core
+once, each through a lockup latch (sg13g2_dllrq_1). A bit entered at
+scan_in[N] leaves scan_out[N] exactly as many shift cycles later as the
+chain has flops, because the lockup latches add no cycle. The scan shift
+simulation of the final netlist showed this on every chain (*Layout of
+the frozen RTL with field numbers*). A whole load therefore takes 1,419
+cycles, 56.76 us at 25 MHz.
+
+For shifting, test_mode and scan_en are 1, both clock ports carry the one
+25 MHz shift clock (40 ns) in phase, and both resets are high. In func
+mode test_mode and scan_en are 0. scan_en reaches all 11,346 scan flops
+and the clock gates' test enable through a buffer tree of its own, 16
+levels deep on the routed layout. Sign-off treats both inputs as static
+within a mode and times no change of them, so the tester must change
+them only while the clocks are stopped. The release run gives a
+shift-mode setup slack of +1.071 ns at the slow corner and a hold slack
+of +0.100 ns at the fast one.
+
+6 Hand-off views
+================
+
+``make handoff`` builds the views of the routed block into
+``build/handoff/``, with the same THREADS as the layout. The views are
+given in the following table. The abstract and the Liberty views are
+also committed in ``views/``.
+
+.. table:: Hand-off views
+
+   ==========================================  ===========================  ======================  =====================
+   View                                        Files                        Make target             Committed copy
+   ==========================================  ===========================  ======================  =====================
+   Routed database, DEF and GDS                cgjd.odb, cgjd.def,          make handoff            \
+                                               cgjd.gds
+   Netlist with physical-only cells            Verilog                      make handoff            \
+   Netlist without physical-only cells         Verilog                      make handoff            \
+   Parasitics, slow, typical and fast          SPEF, one a corner           make handoff            \
+   Abstract                                    cgjd.lef                     make handoff            views/cgjd.lef
+   Timing, slow, typical and fast              Liberty, one a corner        make handoff            views/cgjd_slow.lib,
+                                                                                                    views/cgjd_typ.lib,
+                                                                                                    views/cgjd_fast.lib
+   Constraints of func and shift mode          SDC, one a mode, each        make handoff            \
+                                               read on its own
+   Power at full, quarter and idle load        reports                      make power-reports      \
+   ==========================================  ===========================  ======================  =====================
+
+7 Not checked
+=============
+
+The following items are not checked by the block's sign-off, or rest on
+estimates. The chip's own checks must cover those that concern it.
+
+- The DRC reads the SRAMs as the kit's black boxes and checks no density.
+- The SRAM power views are typical only, so the power figures and the
+  tap currents are estimates.
+- Power has no glitch component, because the activity comes from a
+  simulation without delays. One delay-annotated window of the full
+  load, on the layout before the closure work, put the glitch share at
+  21.8% of that window's power (*Power reports of the routed block*).
+  At that share the full load would be near 76 mW, inside the 1.25
+  times full load at which the IR limit is set.
+- The IR analysis is static. Dynamic drop and the current density of the
+  taps and of the chip's vias onto them were not analysed.
+- The sign-off record lists more items (*Closure and release*,
+  section 4). The rtl check's proof is not complete. Equivalence is
+  proved with scan_en and test_mode at 0 and without the scan outputs.
+  Six mutants survive. Global routing reports 5 tracks of overflow,
+  which detailed routing clears.
+- The power reports of the hand-off are refused on the final layout,
+  because one repair buffer drives no load and its net has no
+  parasitics; the reports of the earlier layout and ``make power`` on
+  the final one stand in (signoff/pending).
+- Capture mode and ATPG coverage were not run. Shift was simulated
+  without delays, and its timing rests on sign-off's shift mode, which
+  has both clock ports in phase. Skew between the two clock ports at
+  the chip is not covered beyond the clock uncertainty.
+- The block's extraction has nothing above TopMetal1, so coupling from
+  the chip's TopMetal2 to the block's buses on Metal5 and TopMetal1 was
+  not analysed.
+- The pin and tap tables are read from the routed DEF. They were not
+  compared with the abstract or the Liberty views of the hand-off.
