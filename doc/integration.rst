@@ -297,8 +297,8 @@ estimates. The chip's own checks must cover those that concern it.
   tap currents are estimates.
 - Power has no glitch component, because the activity comes from a
   simulation without delays. One delay-annotated window of the full
-  load, on the layout before the closure work, put the glitch share at
-  21.8% of that window's power (*Power reports of the routed block*).
+  load, on the layout before the closure work, found that glitches add
+  21.8% to that window's power (*Power reports of the routed block*).
   At that share the full load would be near 76 mW, inside the 1.25
   times full load at which the IR limit is set.
 - The IR analysis is static. Dynamic drop and the current density of the

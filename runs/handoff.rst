@@ -69,6 +69,13 @@ took 6 min 31 s on a busier machine.
 ``make handoff-models`` took 58 s, and each bad-input target about a
 minute.
 
+The committed views were then built again by ``make handoff views`` from
+the final layout (final.def SHA-256 c9c09677ab5d3bbf, with the wide row M
+channels and the ECO stage's setup repair), and by ``make signoff`` from a
+clean clone of the same commits. The release run's rebuilt check passed
+on them (*Closure and release*). The comparisons of the sections below
+were not repeated on that layout.
+
 3 Netlists
 ==========
 

@@ -329,7 +329,8 @@ refused the log of the run without delays, which has no annotation.
   the estimate of section 5, full load would rise by about 22%. The static
   IR drop of sign-off was judged at full-load power without glitches and
   was not repeated. Static drop scales with current, so by reasoning
-  alone the 0.943% of the README would become about 1.15%.
+  alone the 0.943% at 61.09 mW of *Whole sign-off run* would become about
+  1.15% with the 13.45 mW of glitches added.
 - The analysis counts every toggle of the run with delays as a full
   swing. A glitch that the simulator passes but that the silicon would
   not swing fully is thus counted whole. The simulator's pulse handling

@@ -26,3 +26,6 @@ groute_overflow/5,global route,0.117,0.000,0.100,5,not run,2507129,two cuts; row
 groute_overflow/6,global route,0.177,0.000,0.101,18,not run,2513633,as 5 with half density beside the strap pairs; dropped
 eco_setup/before,final,0.237,0.000,0.100,5,not run,2510121,sign-off slack alone on the layout of groute_overflow/5; flow read nominal wires at both corners (+0.467)
 eco_setup/after,final,0.590,0.000,0.100,5,not run,2509152,sign-off slack alone; SPEF read at each corner's wire extreme; ECO setup repair with 0.5 ns in hand
+closure/record,sign-off,0.590,not run,0.100,5,not run,2509152,signoff run --record on the clean-clone build of cda5fe1; every check but drc passed; ir 1.223%; power 62.39 mW
+closure/drc,sign-off,not run,not run,not run,5,0,2509152,signoff run --only drc with every deck part on the GDS of the same final DEF; PASS in 102 min
+closure/release,sign-off,0.590,not run,0.100,5,0,2509152,signoff run --release on the clean-clone build (commit 8d536cb); SIGNOFF PASS 30 passed; ir 1.223%; power 62.39 mW; DRC without the extra rules
