@@ -9,12 +9,16 @@ one per carrier.
 
 ![Routed layout: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
 
-**Status: release 1.0, signed off.** The RTL is frozen (*Specification*,
-sections 3.1 and 7.4), and its layout is routed to GDS on the fixed
-outline of 4,094.88 x 910.98 um (core). `make signoff` from a clean clone
-rebuilt every stage and ran every own check, and the release run of the
-sign-off command on that build ends in SIGNOFF PASS (*Closure and
-release* in runs/). The hand-off views are built by `make handoff`.
+**Status: release 1.0; sign-off passes, two own items open.** The RTL is
+frozen (*Specification*, sections 3.1 and 7.4), and its layout is routed
+to GDS on the fixed outline of 4,094.88 x 910.98 um (core). `make
+signoff` from a clean clone rebuilt every stage and ran every own check,
+and the release run of the sign-off command on that build ends in
+SIGNOFF PASS (*Closure and release* in runs/). Two of the project's own
+items fail on one repair buffer without a load (the hand-off power
+reports and the insertion delay table), so by the requirements' rule the
+block is not yet signed off; both stand in signoff/pending. The hand-off
+views are built by `make handoff`.
 
 ## Targets and measured results
 
