@@ -67,8 +67,9 @@ model; synthesis, floorplan, power grid, scan, clock trees, routing, the
 ECO stage and GDS; the project's own checks (scan shift through every
 chain, four-state reset, clock insertion, gated-flop share, idle and
 quarter-load power, floorplan, scan and utilization); and the hand-off
-views. Every check of the release run passes, in both modes at the slow,
-typical and fast corners, and no item stands on a pending list.
+views but the power reports. Every check of the release run passes, in both modes at the slow,
+typical and fast corners, and no sign-off item stands on the pending
+list. Two own items do (below).
 
 Open:
 
