@@ -230,23 +230,24 @@ in the following table, from its stitching report.
    =====  ======  ==============  ==============
    Chain  Flops   clk_chip flops  Lockup latches
    =====  ======  ==============  ==============
-   0      1,419   446             1
-   1      1,418   85              1
-   2      1,419   5               1
-   3      1,417   0               0
-   4      1,418   0               0
+   0      1,419   459             1
+   1      1,418   0               0
+   2      1,418   77              1
+   3      1,418   0               0
+   4      1,419   0               0
    5      1,418   0               0
-   6      1,419   0               0
+   6      1,418   0               0
    7      1,418   0               0
-   Total  11,346  536             3
+   Total  11,346  536             2
    =====  ======  ==============  ==============
 
-Chains 0, 1 and 2 start with their clk_chip flops and pass to clk_core
-once, each through a lockup latch (sg13g2_dllrq_1). A bit entered at
-scan_in[N] leaves scan_out[N] exactly as many shift cycles later as the
-chain has flops, because the lockup latches add no cycle. The scan shift
-simulation of the final netlist showed this on every chain (*Layout of
-the frozen RTL with field numbers*). A whole load therefore takes 1,419
+Chains 0 and 2 start with their clk_chip flops, entries of the crossing
+FIFO, and pass to clk_core once, each through a lockup latch
+(sg13g2_dllrq_1). A bit entered at scan_in[N] leaves scan_out[N] exactly
+as many shift cycles later as the chain has flops, because the lockup
+latches add no cycle. The scan shift simulation of the final netlist
+showed this on every chain (``make scan-shift-final`` in *Closure and
+release*). A whole load therefore takes 1,419
 cycles, 56.76 us at 25 MHz.
 
 For shifting, test_mode and scan_en are 1, both clock ports carry the one
@@ -308,10 +309,6 @@ estimates. The chip's own checks must cover those that concern it.
   proved with scan_en and test_mode at 0 and without the scan outputs.
   Six mutants survive. Global routing reports 5 tracks of overflow,
   which detailed routing clears.
-- The power reports of the hand-off are refused on the final layout,
-  because one repair buffer drives no load and its net has no
-  parasitics; the reports of the earlier layout and ``make power`` on
-  the final one stand in (signoff/pending).
 - Capture mode and ATPG coverage were not run. Shift was simulated
   without delays, and its timing rests on sign-off's shift mode, which
   has both clock ports in phase. Skew between the two clock ports at

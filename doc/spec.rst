@@ -283,15 +283,19 @@ stays timed, bounded to one core period. In shift mode both clock ports
 carry the one tester clock, the crossing exceptions are not applied, and
 the paths between the clocks are timed for setup and hold.
 
-The endpoint counts are sign-off's own, from its exception audit in the
-whole sign-off run on the layout before the closure work (*Whole
-sign-off run*, run 2), 5,736 endpoints in all. On the final layout the
-release run counts 5,732 (*Closure and release*), with 63 and 6
-endpoints under E3 and E4 in place of 64 and 7. The register groups
-below were read on the earlier layout and were not read again. A router session on the same layout listed the
-endpoints of paths from and to the objects of each exception and found
-the same counts (*Timing record of the frozen layout*, section 3). The
-exceptions are listed in the following table.
+The endpoint counts are sign-off's own, from its exception audit of
+the final layout in the record run of release 1.0 (*Closure and
+release*), 5,732 endpoints in all, each path exception counted once for
+setup and once for hold. The layout before the closure work had three
+lockup latches in place of two, and 64 and 7 endpoints under E3 and E4
+(5,736 in all); a router session on that layout listed the endpoints of
+paths from and to the objects of each exception and found the same
+counts (*Timing record of the frozen layout*, section 3). The scan
+groups below were read from the final layout's scan order report, in
+which chains 0 and 2 start with crossing FIFO entry flops of clk_chip
+and pass to clk_core once through a lockup latch; the other groups were
+read on the earlier layout, where nothing that they name had changed.
+The exceptions are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +322,9 @@ exceptions are listed in the following table.
      - ``set_max_delay 7.518 -ignore_clock_latency -from [get_clocks
        clk_chip] -to [get_clocks clk_core]``
      - func
-     - 64: the crossing FIFO's read word register (beat_data, beat_user,
+     - 63: the crossing FIFO's read word register (beat_data, beat_user,
        beat_last, 57 bits), the first stages of the four write pointer
-       synchronizers (write_sync), and the scan inputs of the three
+       synchronizers (write_sync), and the scan inputs of the two
        clk_core flops behind the lockup latches.
      - A FIFO word is read only after its Gray write pointer has passed
        a synchronizer. The bound of one core period at zero clock latency
@@ -329,21 +333,21 @@ exceptions are listed in the following table.
      - ``set_max_delay 7.518 -ignore_clock_latency -from [get_clocks
        clk_core] -to [get_clocks clk_chip]``
      - func
-     - 7: the first stages of the four read pointer synchronizers
-       (read_sync), and the scan inputs of the three FIFO entry flops that
-       scan_in[0] to scan_in[2] feed.
+     - 6: the first stages of the four read pointer synchronizers
+       (read_sync), and the scan inputs of the two FIFO entry flops that
+       scan_in[0] and scan_in[2] feed.
      - As E3, for the Gray read pointer.
    * - E5
      - ``set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks
        clk_core]``
      - func
-     - The 64 of E3.
+     - The 63 of E3.
      - Hold between asynchronous clocks has no meaning.
    * - E6
      - ``set_false_path -hold -from [get_clocks clk_core] -to [get_clocks
        clk_chip]``
      - func
-     - The 7 of E4.
+     - The 6 of E4.
      - As E5.
    * - E7
      - ``set_max_delay 7.518 -ignore_clock_latency -from $resets``
@@ -495,32 +499,28 @@ source latency, taken midway between the pin's early and late arrival
 under the derates of the constraints. Latest is the largest late
 arrival. Register pins are those of the flops and the lockup latches,
 and clock gates count as part of the tree. The figures come from
-``make insertion-delay`` on the frozen layout, one router session a
-corner with that corner's views and the parasitics of the whole sign-off
-run (*Whole sign-off run*, run 2), on the layout before the closure
-work. On the final layout the script refuses sign-off's slow parasitics,
-because one repair buffer drives no load and its net has none, so the
-table has not been made again there. The flow's own report on the final
-layout gives at most 2.596 ns for clk_core and 1.064 ns for clk_chip at
-the slow corner, and sign-off's register mean for clk_core is 2.295 ns
-(*Closure and release*).
+``make insertion-delay`` on the final layout of release 1.0, one router
+session a corner with that corner's views and the parasitics of the
+release run of sign-off (*Closure and release*).
 
 ========  ========  ======  ======  =============  =========  ============  ===========
 Clock     Sinks     Count   Corner  Smallest (ns)  Mean (ns)  Largest (ns)  Latest (ns)
 ========  ========  ======  ======  =============  =========  ============  ===========
-clk_core  register  10,810  slow    2.126          2.265      2.436         2.558
-clk_core  register  10,810  fast    0.932          0.994      1.081         1.135
-clk_core  SRAM      14      slow    1.415          1.513      1.601         1.681
-clk_core  SRAM      14      fast    0.635          0.676      0.714         0.749
-clk_chip  register  539     slow    0.958          0.989      1.010         1.061
-clk_chip  register  539     fast    0.393          0.411      0.420         0.441
+clk_core  register  10,810  slow    2.154          2.295      2.430         2.552
+clk_core  register  10,810  fast    0.934          1.000      1.071         1.125
+clk_core  SRAM      14      slow    1.406          1.500      1.577         1.656
+clk_core  SRAM      14      fast    0.630          0.666      0.699         0.734
+clk_chip  register  538     slow    0.967          0.990      1.006         1.056
+clk_chip  register  538     fast    0.398          0.410      0.417         0.438
 ========  ========  ======  ======  =============  =========  ============  ===========
 
-Sign-off's clock latency (2.265 ns for clk_core at the slow corner) is
+Sign-off's clock latency (2.295 ns for clk_core at the slow corner) is
 the register mean of this table, while ``make clock-tree`` reports the
 largest late arrival over register and SRAM pins on the flow's own
-extraction (2.492 ns), which lies 0.066 ns below the same figure on
-sign-off's parasitics.
+extraction at the slow corner's capacitance extreme (2.596 ns), which
+lies 0.044 ns above the same figure on sign-off's parasitics (2.552 ns).
+The layout before the closure work gave a register mean of 2.265 ns at
+slow, with 539 clk_chip register pins, one lockup latch more.
 
 8 Sign-off names and targets
 ============================

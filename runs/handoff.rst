@@ -73,8 +73,9 @@ The committed views were then built again by ``make handoff views`` from
 the final layout (final.def SHA-256 c9c09677ab5d3bbf, with the wide row M
 channels and the ECO stage's setup repair), and by ``make signoff`` from a
 clean clone of the same commits. The release run's rebuilt check passed
-on them (*Closure and release*). The comparisons of the sections below
-were not repeated on that layout.
+on them (*Closure and release*). The comparisons of sections 3 to 7
+were not repeated on that layout. The layout of release 1.0, without the
+buffer that drove no load, has its own model comparison in section 10.
 
 3 Netlists
 ==========
@@ -273,8 +274,9 @@ The entry handoff of the configuration's [vars] names the built folder,
   reaches the flow's stage rules, whose stamps name ``build/flow`` and
   would have rebuilt the frozen copy. Only the copy step was run, with
   ``-o power-reports`` and two stand-in files.
-- The views are built from the frozen copy in ``build/base``. They must
-  be built again from the final layout before they are committed.
+- The figures of sections 2 to 8 come from the frozen copy in
+  ``build/base``. The committed views are built from the final layout
+  (section 10).
 - The abstract was checked only by reading it back. It was not placed in
   a top, routed to, or joined to a chip grid, and no DRC or LVS was run
   with it.
@@ -286,3 +288,44 @@ The entry handoff of the configuration's [vars] names the built folder,
   arrivals and 5% derates at each corner.
 - The models were written in func mode only, and compared on three
   buses. No top was timed with them.
+
+10 Final layout
+===============
+
+On the layout of release 1.0 (final.def SHA-256 7e6ae87eb4c52f8f, with
+the ECO stage's removal of buffers without a load), ``make handoff
+HANDOFF_POWER=0 THREADS=8`` built every view but the power reports in
+the working build, and ``make views`` copied the abstract and the three
+models into ``views/``. ``make -j 3 handoff-models THREADS=8`` then took
+1 min 27 s. The written leakage is 97.80 uW slow, 20.96 uW typical and
+47.11 uW fast. The bit with the largest difference of each arc is given
+in the following table.
+
+======  =====================  ================  ==========  =========  ===============
+Corner  Arc                    Bit               Model (ns)  Flat (ns)  Difference (ps)
+======  =====================  ================  ==========  =========  ===============
+slow    m_sym_tdata, late      m_sym_tdata[22]   2.7765      2.7918     -15.3
+slow    m_sym_tdata, early     m_sym_tdata[22]   2.7613      2.7754     -14.1
+slow    s_chip_tdata setup     s_chip_tdata[18]  -0.1069     -0.1065    -0.4
+slow    s_chip_tdata hold      s_chip_tdata[27]  0.4050      0.4046     +0.4
+slow    s_resp_tdata setup     s_resp_tdata[27]  -0.1074     -0.1093    +1.9
+slow    s_resp_tdata hold      s_resp_tdata[27]  1.1824      1.1844     -2.0
+typ     m_sym_tdata, late      m_sym_tdata[22]   1.7712      1.7792     -8.0
+typ     m_sym_tdata, early     m_sym_tdata[22]   1.7613      1.7685     -7.1
+typ     s_chip_tdata setup     s_chip_tdata[16]  -0.0688     -0.0687    -0.1
+typ     s_chip_tdata hold      s_chip_tdata[16]  0.2204      0.2203     +0.1
+typ     s_resp_tdata setup     s_resp_tdata[31]  -0.0536     -0.0553    +1.7
+typ     s_resp_tdata hold      s_resp_tdata[20]  0.8874      0.8880     -0.6
+fast    m_sym_tdata, late      m_sym_tdata[22]   1.2040      1.2086     -4.5
+fast    m_sym_tdata, early     m_sym_tdata[22]   1.1991      1.2034     -4.4
+fast    s_chip_tdata setup     s_chip_tdata[42]  -0.0566     -0.0567    +0.1
+fast    s_chip_tdata hold      s_chip_tdata[10]  0.1726      0.1726     -0.1
+fast    s_resp_tdata setup     s_resp_tdata[29]  -0.1023     -0.1040    +1.7
+fast    s_resp_tdata hold      s_resp_tdata[15]  0.5352      0.5356     -0.4
+======  =====================  ================  ==========  =========  ===============
+
+The models' clock-to-output arcs stay up to 15.3 ps shorter than flat
+timing at slow, as in section 7; setup and hold arcs agree within 2.0 ps.
+The fast model's late clock-to-output (1.204 ns for m_sym_tdata[22])
+is not the slow corner's (2.777 ns).
+
