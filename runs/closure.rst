@@ -10,48 +10,50 @@ Closure and release
 1 Runs
 ======
 
-The layout with 60 um channels in row M, supply stacks of two cuts and
-the ECO stage's setup repair (*Global route overflow*, section 5, and
-*Setup repair on the extracted wires*) was signed off from a clean clone
-of commit cda5fe1 into an empty build folder, with an empty HOME and
-8 threads. The runs are given in the following table. Times are UTC on
-23 December 2026.
+Release 1.0 is the layout with 60 um channels in row M, supply stacks of
+two cuts, the ECO stage's setup repair on corner wires (*Global route
+overflow*, section 5, and *Setup repair on the extracted wires*) and the
+ECO stage's removal of buffers without a load (section 4). It was signed
+off by ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+clone of commit ada6cc8 into an empty build folder, with an empty HOME.
+The runs are given in the following table. Times are UTC on 23 December
+2026.
 
 ==========================================  ==============  ===========  =================================================
 Run                                         Commit          Time         Verdict
 ==========================================  ==============  ===========  =================================================
-``make signoff`` build: synthesis to GDS    cda5fe1         13 min 20 s  built; synthesized netlist and final DEF
+Flow from the ECO stage to GDS, working     29a8ef5         about 4 min  1 buffer without a load removed (rebuffer4280);
+build                                                                    flow setup +0.500 ns, hold +0.100 ns
+``make handoff views``, working build       29a8ef5         about 19     views rebuilt, committed (d8bb74e)
+                                                            min
+``signoff run --record``, every check but   d8bb74e         35 min 40 s  29 passed, record written (runs/signoff.csv),
+drc and record, working build                                            committed (ada6cc8)
+``signoff run --only drc``, every deck      29a8ef5, the    131 min      PASS, 0 markers
+part with the extra rules                   same GDS
+``make signoff`` build: synthesis to GDS    ada6cc8         12 min 44 s  built; synthesized netlist, final DEF and views
 with the ECO, and the hand-off views                                     byte-identical to the working build
-``make signoff`` own checks, side by side   cda5fe1         80 min       own checks pass; handoff and insertion-delay
-                                                                         fail (section 2)
-``make signoff`` sign-off item              cda5fe1         0 s          SIGNOFF ERROR: ``--record --release`` together
-``signoff run --record``, every check but   cda5fe1         36 min 27 s  28 passed, record written (runs/signoff.csv)
-drc
-``signoff run --release`` (item rerun)      8d536cb         39 min 4 s   SIGNOFF PASS, 30 passed
-``signoff run --only drc``, every deck      the same GDS    102 min      PASS, 0 markers
-part with the extra rules
+``make signoff`` items, side by side        ada6cc8         66 min 40 s  every item passes (section 2)
+(``-j 4``)
+of which the sign-off item,                 ada6cc8         43 min       SIGNOFF PASS, 30 passed
+``signoff run --release``
 ==========================================  ==============  ===========  =================================================
 
-The first ``make signoff`` was given ``--record --release`` at once, and
-sign-off refused the pair, since a release compares its figures with the
-record. The record was therefore written by a run of its own, on the
-same build, and committed (4609b59, which changes runs/signoff.csv
-only). The clone then took that commit, and the sign-off item and the
-three items that read its output were run again with ``--release``.
-``make signoff`` now runs the command plainly by default, takes
-``SIGNOFF_FLAGS=--release`` for a release, and prints its summary from
-a target of its own (1eb2056). The first rerun ended in SIGNOFF PASS,
-but the item failed on the Makefile's own test, which matched the
-verdict line exactly and not its start; the test was mended (8d536cb)
-and the item run once more, with the same verdict and figures. A release over 10,000 cells leaves out
-the extra DRC rules, so every deck part was run once more on the GDS of
-the same final DEF, in a run of its own, and passed.
+``make signoff`` ran from 19:58:26 to 21:17:50, 79 min 25 s, and
+exited 0. The GDS of the clean clone differs from that of the working
+build only in the dates of its library and structure headers (record
+types BGNLIB and BGNSTR, 2,916 bytes), so the full DRC of the working
+build's GDS holds for it. A release of over 10,000 cells leaves out the
+kit's extra DRC rules, so every deck part was run in a run of its own,
+on the same GDS, and passed.
+
+In the clean clone sign-off has no lock folder beside the project, and
+reports the lock check as not applicable. The record run in the working
+build passed it (2 of 2 items), and ``signoff lock`` passes in CI.
 
 2 Items
 =======
 
-The summary of ``make signoff`` (``make signoff-summary`` after the last
-rerun) is given below, one line an item.
+The summary of ``make signoff`` is given below, one line an item.
 
 ::
 
@@ -69,65 +71,93 @@ rerun) is given below, one line an item.
    PASS  clock-gating-bad       the share check refused the netlist with ungated lanes
    PASS  power                  pass  quarter-load power 35.64 % of full load against at most 40 %
    PASS  power-bad              the power check refused limits of 1% and 5% of full load
-   FAIL  handoff                2: FAIL  build/own/power/final/idle.power.log: pins without activity or drivers w
+   PASS  handoff                hand-off views in build/handoff: 22 files
    PASS  check-floorplan-final  floorplan checks passed
    PASS  check-floorplan-bad    check_floorplan refused tests/cases/bad_floorplan.def on each planted fault
-   FAIL  insertion-delay        2:
+   PASS  insertion-delay        flow report, largest late arrival of clk_chip 1.064 ns, here on the sign-off parasit
    PASS  timing-record          wrote build/timing/timing_excerpts.rst
    PASS  pin-map                pass  VSS taps: 5.56 8.50 10.78 14.55 12.60 mA, 51.99 mA against 52.00 mA
+
+The hand-off item adds the three power reports to the 20 views of the
+build step. Its reports equal those of the working build line for line
+(*Power reports of the routed block*, section 8). The insertion delay
+tables equal the working build's, which the specification gives
+(section 7.5), and the pin map equals the committed one.
 
 3 Figures
 =========
 
 The release run's figures against the targets are given in the
-following table, with the figures of the last whole run on the earlier
-layout (*Whole sign-off run*, run 2).
+following table, with those of the first release attempt (section 4) and
+of the last whole run before the closure work (*Whole sign-off run*,
+run 2).
 
-=====================================  ==============================  ===========  ===========
-Figure                                 Target                          Before       Release
-=====================================  ==============================  ===========  ===========
-Setup, func, slow (ns)                 no miss                         +0.425       +0.590
-Hold, fast (ns)                        no miss                         +0.103       +0.100
-Clock latency, clk_core mean (ns)      at most 3.0 at every sink       2.265        2.295
-Clock skew (ns)                        none                            0.312        0.277
-Full-load power (mW)                   none                            61.09        62.39
-Static IR drop, worst rail (%)         at most 1.6                     0.943        1.223
-Global-route overflow (tracks)         none                            74           5
-Placed cells                           none                            89,166       89,663
-Excepted endpoints                     written reasons                 5,736        5,732
-DRC markers                            none                            0            0
-Mutants, all and control               26 of 30, 14 of 20              26, 17       26, 17
-Coverage, lines and branches (%)       90                              99.56/97.04  99.56/97.04
-=====================================  ==============================  ===========  ===========
+=====================================  ==============================  ===========  ===========  ===========
+Figure                                 Target                          Before       Attempt      Release 1.0
+=====================================  ==============================  ===========  ===========  ===========
+Setup, func, slow (ns)                 no miss                         +0.425       +0.590       +0.590
+Hold, fast (ns)                        no miss                         +0.103       +0.100       +0.100
+Clock latency, clk_core mean (ns)      at most 3.0 at every sink       2.265        2.295        2.295
+Clock skew (ns)                        none                            0.312        0.277        0.277
+Full-load power (mW)                   none                            61.09        62.39        62.39
+Static IR drop, worst rail (%)         at most 1.6                     0.943        1.223        1.223
+Global-route overflow (tracks)         none                            74           5            5
+Placed cells                           none                            89,166       89,663       89,662
+Excepted endpoints                     written reasons                 5,736        5,732        5,732
+DRC markers                            none                            0            0            0
+Mutants, all and control               26 of 30, 14 of 20              26, 17       26, 17       26, 17
+Coverage, lines and branches (%)       90                              99.56/97.04  99.56/97.04  99.56/97.04
+Own items failing                      none                            \-           2            0
+=====================================  ==============================  ===========  ===========  ===========
 
 Setup gained 0.165 ns from the ECO stage's repair on corner wires. The
 IR drop rose from 0.943% to 1.223%, because the supply stacks now have
 two cuts in place of five and the east end of the lane strip is fed
 through them. It stays under the 1.6% at which the specification's 2% at
-1.25 times full load is judged.
+1.25 times full load is judged. Removing the buffer without a load moved
+setup by less than 0.1 ps and power by 0.3 uW.
 
-Two items fail, both on one buffer that the clock-tree stage's repair
-left without a load (rebuffer4280). Its net has no wire, so the power
-analysis and sign-off's SPEF have no parasitics for it, and the hand-off
-power reports and ``make insertion-delay`` refuse a driver without them.
-Both stand in signoff/pending. ``make power`` and ``make clock-tree``
-pass on the same layout. Removing buffers without loads in the ECO
-stage is the fix; it changes the layout, so it was left to the next
-layout run.
+4 First release attempt
+=======================
 
-4 Not checked, or left
+The first ``make signoff`` from a clean clone (commit cda5fe1, sign-off
+item rerun with ``--release`` at 8d536cb) ended in SIGNOFF PASS with 30
+checks passed, but two own items failed: the hand-off power reports and
+``make insertion-delay``. Both failed on one buffer that the clock-tree
+stage's repair had left without a load (rebuffer4280). Its net had no
+wire, so the power analysis and sign-off's SPEF had no parasitics for
+it, and both scripts refuse a driver without them.
+
+The ECO stage now removes every buffer, inverter or delay cell whose
+output reaches no pin, with its output net, and repeats until none is
+left, since a driver may lose its last load that way. It then routes
+the input nets of the removed cells again with the nets of the cells
+that repair added or moved, and lists what it removed in
+``eco_summary.rpt``. On this layout it removed rebuffer4280 alone. Both
+items pass on the new layout, and their rows left signoff/pending.
+
+In that attempt sign-off first refused ``--record --release`` together,
+since a release compares its figures with the record, and the
+Makefile's test of the verdict line first matched it exactly and not its
+start. ``make signoff`` now runs the command plainly by default and takes
+``SIGNOFF_FLAGS=--release``, the record is written by a run of its own,
+and the verdict test matches the line's start.
+
+5 Not checked, or left
 ======================
 
 - The DRC reads the SRAMs as the kit's black boxes and does not check
   density.
 - Power rests on the kit's typical SRAM views and on activity without
-  cell delays. The glitch share was measured once, on the earlier
-  layout (21.8% of one window of the full load), and not on this one.
+  cell delays. The glitch share is measured in one delay-annotated
+  window (*Power reports of the routed block*, sections 5 and 8).
 - The rtl check's proof is not complete for the lane partial-sum bits,
   which rest on random simulation.
 - Equivalence is proved with scan_en and test_mode at 0, and the scan
   outputs are not compared. The scan shift simulation covers the chains.
-- Global routing ends at 5 tracks of overflow on edges with free tracks.
+- Global routing ends at 5 tracks of overflow on edges with free tracks;
+  the item stands in signoff/pending as the project's own.
 - Six mutants survive, each traced in *Mutant survivors*.
-- The hand-off power reports and the insertion delay table of the final
-  layout (section 2).
+- The twelve testbench runs took 60 s in the release run, over
+  sign-off's 40 s guideline for gate-level and mutant runs.
+- The lock check was not applicable in the clean clone (section 1).

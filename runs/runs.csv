@@ -29,3 +29,7 @@ eco_setup/after,final,0.590,0.000,0.100,5,not run,2509152,sign-off slack alone; 
 closure/record,sign-off,0.590,not run,0.100,5,not run,2509152,signoff run --record on the clean-clone build of cda5fe1; every check but drc passed; ir 1.223%; power 62.39 mW
 closure/drc,sign-off,not run,not run,not run,5,0,2509152,signoff run --only drc with every deck part on the GDS of the same final DEF; PASS in 102 min
 closure/release,sign-off,0.590,not run,0.100,5,0,2509152,signoff run --release on the clean-clone build (commit 8d536cb); SIGNOFF PASS 30 passed; ir 1.223%; power 62.39 mW; DRC without the extra rules
+closure/eco-loadless,final,0.500,0.000,0.100,5,not run,2509145,flow figures after the ECO stage removes buffers without a load (rebuffer4280) and routes their input nets again
+closure/record-1.0,sign-off,0.590,not run,0.100,5,not run,2509145,signoff run --record in the working build at d8bb74e; every check but drc and record; 29 passed; ir 1.223%; power 62.39 mW
+closure/drc-1.0,sign-off,not run,not run,not run,5,0,2509145,signoff run --only drc with every deck part on the GDS of the same final DEF; PASS in 132 min
+closure/release-1.0,sign-off,0.590,not run,0.100,5,0,2509145,make signoff SIGNOFF_FLAGS=--release from a clean clone of ada6cc8; SIGNOFF PASS 30 passed; every own item passes; 79 min 25 s

@@ -9,23 +9,21 @@ one per carrier.
 
 ![Routed layout: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
 
-**Status: release 1.0; sign-off passes, two own items open.** The RTL is
-frozen (*Specification*, sections 3.1 and 7.4), and its layout is routed
-to GDS on the fixed outline of 4,094.88 x 910.98 um (core). `make
-signoff` from a clean clone rebuilt every stage and ran every own check,
-and the release run of the sign-off command on that build ends in
-SIGNOFF PASS (*Closure and release* in runs/). Two of the project's own
-items fail on one repair buffer without a load (the hand-off power
-reports and the insertion delay table), so by the requirements' rule the
-block is not yet signed off; both stand in signoff/pending. The hand-off
-views are built by `make handoff`.
+**Status: release 1.0, signed off.** The RTL is frozen (*Specification*,
+sections 3.1 and 7.4), and its layout is routed to GDS on the fixed
+outline of 4,094.88 x 910.98 um (core). `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone rebuilt every stage, ran the
+release run of the sign-off command, which ends in SIGNOFF PASS, and ran
+every own check of the project, each of which passes (*Closure and
+release* in runs/). One own item stays open in signoff/pending: global
+routing ends with 5 tracks of overflow, which detailed routing clears.
+The hand-off views are built by `make handoff`.
 
 ## Targets and measured results
 
-Every figure comes from the clean-clone build of `make signoff` at
-commit cda5fe1 and its release run at commit 8d536cb, which changes only
-the Makefile's sign-off targets, the record and the pending list
-(*Closure and release*, section 1). Sign-off figures
+Every figure comes from `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit ada6cc8 (*Closure and release*, sections 1 to 3),
+whose later commits change only records and documents. Sign-off figures
 are those of its release run, `signoff run signoff/cgjd.toml --release`;
 testbench figures are the workload run's, which sign-off also reads.
 
@@ -42,14 +40,14 @@ testbench figures are the workload run's, which sign-off also reads.
 | Flops behind clock gates | at least 90% | 99.59% | `make clock-gating` |
 | Idle standard-cell power | at most 15% of full load | 6.02% (3.81 of 63.28 mW) | `make power` |
 | Four active codes, SRAMs included | at most 40% of full load | 35.64% | `make power` |
-| Size | about 33,000 cells (locked limit 66,000 planned) | 74,557 synthesized, 72,399 logic cells placed (size corrected, *Specification* 3.1) | sign-off size |
+| Size | about 33,000 cells (locked limit 66,000 planned) | 74,557 synthesized; 89,662 placed with clock trees, repair and scan (size corrected, *Specification* 3.1) | sign-off size, placement |
 | Outline | 54% starting utilization, about 4.5:1; die at most 3,770,130 um2 | 3,770,129 um2 die, 53.9% at freeze; 60.0% routed | sign-off goals, `make check-floorplan-final` |
 | Router violations | none | 0 | sign-off routing |
-| DRC, LVS | clean | 0 violations, LVS pass | sign-off drc (release, and every deck part in a run of its own), lvs |
+| DRC, LVS | clean | 0 violations, LVS pass | sign-off drc (release, and every deck part with the extra rules in a run of its own), lvs |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 99.56% lines, 97.04% branches | sign-off coverage |
 | Gate-level simulation | every run on both netlists | 24 of 24 | sign-off gatesim |
-| Scan | 8 chains within 10% | 8 chains of 1,417 to 1,419 flops, every chain shifts | `make scan-shift-final`, `make check-floorplan-final` |
+| Scan | 8 chains within 10% | 8 chains of 1,418 to 1,419 flops, every chain shifts | `make scan-shift-final`, `make check-floorplan-final` |
 | Four-state reset | no unknown control output | 0 unknown on RTL, synthesized and final netlists | `make reset-x`, `-synth`, `-final` |
 
 Power figures rest on the kit's typical SRAM views and on activity from
@@ -66,31 +64,24 @@ frozen RTL at LANES = 4; the twelve testbench runs, bit-exact against the
 model; synthesis, floorplan, power grid, scan, clock trees, routing, the
 ECO stage and GDS; the project's own checks (scan shift through every
 chain, four-state reset, clock insertion, gated-flop share, idle and
-quarter-load power, floorplan, scan and utilization); and the hand-off
-views but the power reports. Every check of the release run passes, in both modes at the slow,
-typical and fast corners, and no sign-off item stands on the pending
-list. Two own items do (below).
+quarter-load power, floorplan, scan and utilization); and every hand-off
+view with the power reports. Every check of the release run passes, in
+both modes at the slow, typical and fast corners, and no sign-off item
+stands on the pending list.
 
 Open:
 
 - Global routing ends at 5 tracks of overflow on 5 gcell edges, down
   from 74, each one track over on an edge that the router reports free;
   detailed routing ends with no violation. The route gate still lets
-  such overflow through (*Global route overflow*, section 6).
+  such overflow through (*Global route overflow*, section 6). This is
+  the one row of signoff/pending, an item of the project's own.
 - Six mutants survive: the field-register clock gate's redundant enable
   and five whose change never reaches an output, each traced in
   *Mutant survivors*. The bars are met.
-- The twelve testbench runs take about 45 s under sign-off, over its
-  40 s guideline for gate-level and mutant runs.
-- Power has no glitch component, and the measured glitch power (21.8%
-  over one window of the full load, on the earlier layout) would put the full
-  load near 76 mW, and the IR drop near 1.5% of the 1.6% limit.
-- Two own items stand in signoff/pending, both on one buffer that the
-  clock-tree stage's repair left without a load: the hand-off's power
-  reports refuse the final layout's analyses (the earlier layout's
-  reports stand in, and `make power` passes), and `make insertion-delay`
-  refuses sign-off's parasitics (the specification's insertion table is
-  the earlier layout's, and `make clock-tree` passes).
+- The twelve testbench runs took 60 s in the release run, over
+  sign-off's 40 s guideline for gate-level and mutant runs.
+- Power figures have no glitch component (see above).
 - The planned size of 33,000 cells is corrected to the measured 74,557
   in the specification, and the locked `cells = 66000` allows 99,000
   where the requirement implies 49,500; the block passes either way.
@@ -103,10 +94,9 @@ slow, typical and fast corners, the abstract LEF, Liberty models at the
 three corners, the SDC of each mode and corner that reads on its own,
 and the power reports at full, quarter and idle load. The LEF and Liberty
 are committed in `views/` and proved equal to the rebuilt ones by
-sign-off. The power reports are refused on the final layout and stand
-open (see above); those of the earlier layout are in *Power reports of
-the routed block*. *Integration* (doc/integration.rst) gives the pin map, supply
-taps, clocks, resets, scan and what was not checked.
+sign-off. Excerpts of the power reports are in *Power reports of the
+routed block*, section 8. *Integration* (doc/integration.rst) gives the
+pin map, supply taps, clocks, resets, scan and what was not checked.
 
 ## Building and testing
 
