@@ -298,10 +298,10 @@ estimates. The chip's own checks must cover those that concern it.
   tap currents are estimates.
 - Power has no glitch component, because the activity comes from a
   simulation without delays. One delay-annotated window of the full
-  load, on the layout before the closure work, found that glitches add
-  21.8% to that window's power (*Power reports of the routed block*).
-  At that share the full load would be near 76 mW, inside the 1.25
-  times full load at which the IR limit is set.
+  load on the final layout found that glitches add 21.4% to that
+  window's power (*Power reports of the routed block*, section 8.1). At
+  that share the full load would be near 76.8 mW, inside the 1.25 times
+  full load at which the IR limit is set.
 - The IR analysis is static. Dynamic drop and the current density of the
   taps and of the chip's vias onto them were not analysed.
 - The sign-off record lists more items (*Closure and release*,

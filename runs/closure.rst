@@ -149,8 +149,9 @@ and the verdict test matches the line's start.
 - The DRC reads the SRAMs as the kit's black boxes and does not check
   density.
 - Power rests on the kit's typical SRAM views and on activity without
-  cell delays. The glitch share is measured in one delay-annotated
-  window (*Power reports of the routed block*, sections 5 and 8).
+  cell delays. The glitch share was measured in one delay-annotated
+  window of the final layout, 21.4% over the power without delays
+  (*Power reports of the routed block*, section 8.1).
 - The rtl check's proof is not complete for the lane partial-sum bits,
   which rest on random simulation.
 - Equivalence is proved with scan_en and test_mode at 0, and the scan

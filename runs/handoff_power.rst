@@ -353,29 +353,84 @@ refused the log of the run without delays, which has no annotation.
 8 Final layout
 ==============
 
-On the final layout of release 1.0 (final.def SHA-256 c9c09677ab5d3bbf,
-wide row M channels and the ECO stage's setup repair), ``make power``
-ran in the clean-clone build of *Closure and release* and passed.
+On the final layout of release 1.0 (final.def SHA-256 7e6ae87eb4c52f8f,
+netlist d9828045a0cb563b, without buffers that drive no load), ``make -j
+3 power-reports THREADS=8`` ran in the working build in about 66
+minutes, from the three testbench runs to the reports, and passed. ``make
+signoff`` from a clean clone of ada6cc8 built the same three reports in
+its hand-off item, equal line for line but for the build paths
+(*Closure and release*). Every pin had activity and every driver its
+parasitics (``unannotated 0`` in each analysis). The group tables of the
+three reports are given below, in mW.
 
 ::
 
-   full load                             63.2846 mW
-   idle, standard cells                   3.8081 mW    6.02 %
-   quarter load, subframe average        22.5574 mW   35.64 %
+   full load (workload run, six fields in the 5 ms subframe), 665,000 cycles
+   group               internal   switching     leakage       total     share
+   sequential            25.372       3.278       0.008      28.658     45.3%
+   combinational          5.412      12.503       0.009      17.924     28.3%
+   clock network          6.781       6.781       0.001      13.564     21.4%
+   SRAM macros            3.139       0.000       0.002       3.141      5.0%
+   total                 40.703      22.561       0.021      63.285    100.0%
 
-``make power-reports`` then refused the three analyses of that layout,
-as it must: one buffer left by the clock-tree stage's repair
-(rebuffer4280) drives no load, so its net has no wire, and the analysis
-reports it as a driver without parasitics.
+   quarter load (quarter run, four active codes), 188,109 cycles
+   sequential            28.011       3.700       0.008      31.720     45.3%
+   combinational          5.652      13.279       0.009      18.940     27.0%
+   clock network          7.261       7.268       0.001      14.530     20.7%
+   SRAM macros            4.897       0.000       0.002       4.899      7.0%
+   total                 45.818      24.245       0.021      70.085    100.0%
 
-::
+   idle (idle run), 20,000 cycles
+   sequential             0.224       0.000       0.007       0.231      6.1%
+   combinational          0.000       0.000       0.009       0.009      0.2%
+   clock network          1.928       1.638       0.002       3.568     93.6%
+   SRAM macros            0.000       0.000       0.002       0.002      0.1%
+   total                  2.152       1.638       0.020       3.810    100.0%
 
-   Found 1 unannotated drivers.
-    rebuffer4280/X
-   FAIL  build/own/power/final/workload.power.log: pins without activity or drivers without parasitics
+   Against full load
+   full load, workload window                  63.285 mW  100.00 %
+   idle, standard cells (SRAMs left out)        3.808 mW    6.02 %
+   quarter load, subframe average              22.557 mW   35.64 %
 
-The hand-off's power reports are therefore those of sections 3 and 4, on
-the earlier layout, and the item stands in signoff/pending. Removing
-buffers without loads in the ECO stage is the fix, and it changes the
-layout, so it was left to the next layout run. The glitch window was not
-repeated on the final layout.
+The quarter run's 70.085 mW is the power while its fields are solved;
+over the whole subframe, with idle power after them, it is 22.557 mW.
+The first release attempt's layout held one buffer without a load
+(rebuffer4280), whose net had no wire, and the analysis refused it as a
+driver without parasitics; the ECO stage now removes such buffers.
+
+8.1 Glitch share on the final layout
+------------------------------------
+
+``make -j 2 power-glitch THREADS=8`` then repeated the delay-annotated
+window of section 5 on the same layout, from the first 101,000 clk_core
+cycles of the full load (579.032 ns to 759,897.032 ns). The SDF matched
+all 87,461 cells, and 87,446 of the 87,460 that can be annotated were
+annotated in full. The run with delays took about 90 minutes, and the
+one without about 10, side by side. The window's power by group, from ``reports/glitch.rpt``, is
+given in the following table, in mW.
+
+=============  =========  ======  ======  ======
+Group          No delays  Delays  Glitch  Change
+=============  =========  ======  ======  ======
+Sequential     31.442     36.888  5.446   17.3%
+Combinational  19.588     28.920  9.331   47.6%
+Clock network  14.590     14.591  0.001   0.0%
+SRAM macros    3.575      3.583   0.008   0.2%
+Total          69.194     83.979  14.785  21.4%
+=============  =========  ======  ======  ======
+
+Glitches take 17.61% of the window's power with delays and add 21.37% to
+the power without them, against 21.79% on the earlier layout. The four
+lanes carry 10.97 mW of them, the vector update 2.03 mW and the inner
+product 1.59 mW. If each of the six fields draws the glitch energy of
+this window and the idle cycles draw none, glitches add 13.473 mW to the
+63.285 mW of full load, 76.76 mW in all, of which they are 17.55%. This
+is an estimate from one window.
+
+The run with delays reported 19 timing check violations, all setup. Five
+lie before the window, at 4.5 to 5.0 ns, on four clock gates and one
+flop, at the first clock edges after the start from an unknown state.
+The 14 inside the window lie on the first stages of five synchronizers
+of the chip FIFO's pointers (write_sync[0] to [3] and read_sync[0]),
+which sample the other clock's pointer by design. Unlike the earlier
+layout's run, this one printed no testbench failure.

@@ -52,9 +52,11 @@ testbench figures are the workload run's, which sign-off also reads.
 
 Power figures rest on the kit's typical SRAM views and on activity from
 a run without cell delays, so they are estimates without glitch power. A
-delay-annotated window of the full load, on the layout before the
-closure work, found that glitches add 21.8% to that window's power
-(*Power reports of the routed block*).
+delay-annotated window of the full load on the final layout found that
+glitches add 21.4% to that window's power, which would put the full
+load near 76.8 mW (*Power reports of the routed block*, section 8.1).
+Scaled by the same ratio, the static IR drop would be near 1.5%, under the
+1.6% limit; this is reasoned, not analysed.
 
 ## What is closed and what is open
 
@@ -81,7 +83,7 @@ Open:
   *Mutant survivors*. The bars are met.
 - The twelve testbench runs took 60 s in the release run, over
   sign-off's 40 s guideline for gate-level and mutant runs.
-- Power figures have no glitch component (see above).
+- Power figures and the IR analysis have no glitch component (see above).
 - The planned size of 33,000 cells is corrected to the measured 74,557
   in the specification, and the locked `cells = 66000` allows 99,000
   where the requirement implies 49,500; the block passes either way.
