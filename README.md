@@ -7,7 +7,7 @@ soft symbols. It is one flat block, `cgjd`, in IHP SG13G2 at 133 MHz, with
 four multiply-accumulate lanes and 14 SRAM macros. The chip carries three,
 one per carrier.
 
-![Routed layout: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
+![Routed layout of release 1.0: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
 
 **Status: release 1.0, signed off.** The RTL is frozen (*Specification*,
 sections 3.1 and 7.4), and its layout is routed to GDS on the fixed
@@ -111,8 +111,8 @@ coverage, mutants), the flow through global placement with its gate, the
 floorplan and scan check and its planted faults, the equivalence proof of
 the placed netlist, and the early sign-off run on the placed DEF.
 `.ci/run` installs what it needs and calls it. From a clean clone with an
-empty HOME it passed in 12 minutes 52 seconds on 6 threads (commit
-d53ce8d).
+empty HOME it passed in 14 minutes 35 seconds on 6 threads (commit
+d7b7109).
 
 `make signoff` rebuilds synthesis to GDS with the ECO stage and the
 hand-off views from a clean checkout, runs `signoff run
