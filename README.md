@@ -21,9 +21,11 @@ The hand-off views are built by `make handoff`.
 
 ## Targets and measured results
 
-Every figure comes from `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of commit ada6cc8 (*Closure and release*, sections 1 to 3),
-whose later commits change only records and documents. Sign-off figures
+Every figure of the table comes from `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit ada6cc8 (*Closure
+and release*, sections 1 to 3), whose later commits change only records,
+documents and the layout picture. The glitch figures below come from the
+working build of the same netlist and DEF. Sign-off figures
 are those of its release run, `signoff run signoff/cgjd.toml --release`;
 testbench figures are the workload run's, which sign-off also reads.
 
