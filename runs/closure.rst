@@ -167,11 +167,11 @@ and the verdict test matches the line's start.
 =============
 
 Release 1.1 is the power recovery (*Power recovery of release 1.1,
-results*). ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran twice
-from a clean clone into an empty build folder, with an empty HOME, and
-neither run completed every item, so release 1.1 is not yet declared.
-The runs are given in the following table. Times are UTC on 24
-December 2026.
+results*). It was signed off by ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean clone of commit 8aa07ec into an empty build
+folder, with an empty HOME: every item passed and the run exited 0. Two
+earlier release runs did not complete every item. The runs are given in
+the following table. Times are UTC on 24 December 2026.
 
 ==========================================  ========  ===========  =================================================
 Run                                         Commit    Time         Verdict
@@ -188,19 +188,70 @@ drc and record, working build                         min
 ``make signoff``, second release run        261f47e   86 min,      build byte-identical; SIGNOFF PASS, 30 passed;
                                                       stopped      every item that ended passed; stopped while
                                                                    power-delays ran (7 of 13 runs with delays done)
+``make signoff``, release run: build        8aa07ec   7 min 31 s   synthesis to GDS with the ECO stage and the
+                                                                   hand-off views; final DEF 7f4d9d0de61ca24a,
+                                                                   LEF and Liberty equal to the committed ones
+``make signoff``, release run: items side   8aa07ec   92 min 46 s  every item passes (below)
+by side (``-j 4``)
+of which the sign-off item,                 8aa07ec   26 min 15 s  SIGNOFF PASS, 30 passed
+``signoff run --release``
+of which ``make power-delays``              8aa07ec   56 min 47 s  pass; the same report as the working build
 ==========================================  ========  ===========  =================================================
+
+The release run's ``make signoff`` ran from 05:44:14 to 07:24:33,
+100 min 19 s, and exited 0. Its final DEF is byte-identical to the
+working build's and to those of both earlier release runs, and its LEF
+and Liberty views equal the committed ones byte for byte.
 
 In the first release run the items ir-drop and power-delays-bad started
 side by side once power-delays had passed, and both restamped the power
 folder's copy of the layout at once, so the ir-drop item failed on a
 moved file before any analysis. The IR items now follow the refusal of
-power-delays (261f47e), the run was stopped before its hand-off item,
-and the release run was repeated from a fresh clone. That run was
-stopped at the end of the session, with its power-with-delays, IR-drop
-and hand-off items not run to their end.
+power-delays (261f47e), and the release run was repeated from a fresh
+clone. That second run was stopped at the end of a session while its
+power-with-delays item ran. The third run, of commit 8aa07ec, which
+changes only the records and the README against 261f47e, completed.
 
-The figures of the release run's sign-off item against the targets are
-given in the following table, with release 1.0's.
+The summary of the release run's ``make signoff`` is given below, one
+line an item.
+
+::
+
+   PASS  build                  hand-off views in build/handoff: 20 files
+   PASS  signoff-run            SIGNOFF PASS cgjd: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  scan-shift-final       scan shift passed on every chain
+   PASS  scan-shift-bad         the shift refused chain 3, cut in its middle, and passed the other seven
+   PASS  reset-x                pass   rtl      core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-synth          pass   synth    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-final          pass   final    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-bad            the reset check refused the copy without the skid reset in every order
+   PASS  clock-tree             skew is the spread of the registers' slow arrivals
+   PASS  clock-tree-bad         the insertion check refused the report with a late SRAM clock pin
+   PASS  clock-gating           pass  flops behind clock gates 99.66 % against at least 90 %
+   PASS  clock-gating-bad       the share check refused the netlist with ungated lanes
+   PASS  power                  pass  quarter-load power 38.14 % of full load against at most 40 %
+   PASS  power-bad              the power check refused limits of 1% and 5% of full load
+   PASS  power-delays                 full load with glitch is 75.69 % of release 1.0's 76.756 mW
+   PASS  power-delays-bad       the report refused the low target and the lost run
+   PASS  ir-drop                IR DROP PASS
+   PASS  ir-drop-bad            the check refused VDD fed at its centre tap alone and the power report 3% off
+   PASS  handoff                hand-off views in build/handoff: 23 files
+   PASS  check-floorplan-final  floorplan checks passed
+   PASS  check-floorplan-bad    check_floorplan refused tests/cases/bad_floorplan.def on each planted fault
+   PASS  insertion-delay        flow report, largest late arrival of clk_chip 1.144 ns, here on the sign-off parasit
+   PASS  timing-record          wrote build/timing/timing_excerpts.rst
+   PASS  pin-map                pass  VSS taps: 2.35 4.53 7.55 11.74 11.88 mA, 38.05 mA against 38.08 mA
+
+The hand-off item adds the power report with glitches
+(``power/cgjd_power.rpt``) and, beside it in ``power/no_delays/``, the
+reports of the full load, quarter load and idle without delays to the 20
+views of the build step. In the clean clone sign-off has no lock folder
+beside the project and reports the lock check as not applicable; the
+record run in the working build passed it, and ``signoff lock`` passes
+in CI.
+
+The figures of the release run against the targets are given in the
+following table, with release 1.0's.
 
 =====================================  ==============================  ===========  ===========
 Figure                                 Target                          Release 1.0  Release 1.1
@@ -211,7 +262,10 @@ Hold, fast (ns)                        no miss                         +0.100   
 Clock latency, clk_core mean (ns)      at most 3.0 at every sink       2.295        2.283
 Clock skew (ns)                        none                            0.277        0.447
 Full-load power (mW)                   at most 56.0 (recovery goal)    62.39        45.66
+Full load with glitches (mW)           at most 65.24 (85% of 76.756)   76.756       58.094
 Static IR drop, worst rail (%)         at most 1.6                     1.223        1.173
+IR drop at 1.25 times full load with   at most 2 per rail              2.031 (VDD)  1.990 VDD,
+glitches (%)                                                                        1.948 VSS
 Global-route overflow (tracks)         none                            5            16
 Placed cells                           none                            89,662       90,578
 Excepted endpoints                     written reasons                 5,732        5,690
@@ -220,14 +274,42 @@ Mutants, all and control               26 of 30, 14 of 20              26, 17   
 Coverage, lines and branches (%)       90                              99.56/97.04  99.58/96.87
 =====================================  ==============================  ===========  ===========
 
-The power-with-delays item of the first release run gave the same
-report as the working build: full load with glitches 58.094 mW
-(75.69% of release 1.0's 76.756 mW, target at most 65.24 mW), idle
-10.06% and 8.04% and quarter load 38.14% and 36.42% of full load without
-and with glitches, and a static drop at 1.25 times full load with
-glitches of 1.990% on VDD and 1.948% on VSS (``make ir-drop`` in the
-working build; no release run reached its IR-drop item).
+Release 1.0's figures with glitches come from the same method run on its
+layout afterwards (*Load power with routed delays, release 1.0*, and the
+IR-drop check on its layout); its own release run had no such items.
+The power-with-delays item gave idle at 10.06% and 8.04% and the quarter
+load at 38.14% and 36.42% of full load without and with glitches, and
+the same report line for line as the working build. Its full-load
+groups are given below (excerpt of the hand-off's ``power/cgjd_power.rpt``
+from the release run).
 
-The full DRC with every deck part and the extra rules, which release 1.0
-ran on its own, was not run on release 1.1's GDS. The release run's DRC
-item, without the extra rules, found no marker.
+::
+
+   Full load by group (mW)
+   -----------------------
+     group              no delays      glitch  with glitch   change
+     sequential            19.756       4.474       24.230    22.6%
+     combinational         14.951       7.216       22.167    48.3%
+     clock network          9.187       0.008        9.194     0.1%
+     SRAM macros            2.506       0.000        2.507     0.0%
+     total                 46.398      11.696       58.094    25.2%
+
+The IR-drop item analysed 58.100 mW on each rail against 58.148 mW from
+the power analysis (0.08% apart) and found 23.88 mV on VDD and 23.38 mV
+on VSS at 1.25 times that power, against 24.00 mV.
+
+Not checked, or left, in release 1.1:
+
+- The full DRC with every deck part and the extra rules, which release
+  1.0 ran on its own, has not yet been run on release 1.1's GDS. The
+  release run's DRC item, without the extra rules, found no marker.
+- Global routing ends at 16 tracks of overflow on edges with free
+  tracks; the item stands in signoff/pending as the project's own.
+- Six mutants survive, each traced in *Mutant survivors* and
+  *Verification*, section 4.
+- The runs with delays start from an unknown state, and the testbench's
+  first reset check fails in each of them before its window (13 runs at
+  3.759 ns): the core reset reaches s_resp_tready more than 2.7 ns after
+  its assertion with typical delays. The method lists these failures.
+- The twelve testbench runs take about 60 s in sign-off, over its 40 s
+  guideline for gate-level and mutant runs.

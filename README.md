@@ -9,35 +9,34 @@ one per carrier.
 
 ![Routed layout of release 1.1: macro rows S (south), M and N, lanes between rows S and M](runs/cgjd_route.png)
 
-**Status: release 1.0 signed off (commit e484b71); release 1.1 built and
-checked, not yet declared.** Release 1.1 is the power recovery of
-release 1.0: the RTL narrows clock-gate enables to the cycles in which
-each register group loads, holds unread values and isolates unused
-arithmetic, and the layout keeps the placer's own buffering virtual. The
-block's ports equal release 1.0's in every cycle of the twelve
-testbench runs. Both power targets of the recovery and every target of
-the specification are met on the final layout. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone has run twice on it: the
-first run passed every item but the IR-drop item, lost to a race
-between two items that is now fixed (261f47e); the second, from a clean
-clone of 261f47e, passed every item that it reached, the release run of
-the sign-off command included (SIGNOFF PASS, 30 passed), and was stopped
-while its power-with-delays item ran (*Closure and release*, section
-6). Release 1.1 is declared once a clean-clone `make signoff` ends with
-every item passing. One own item stays open in signoff/pending: global
-routing ends with 16 tracks of overflow, which detailed routing clears.
-`make signoff` at commit e484b71 rebuilds release 1.0.
+**Status: release 1.1 signed off (release run of commit 8aa07ec; this
+README declares it).** Release 1.1 is the power recovery of release 1.0:
+the RTL narrows clock-gate enables to the cycles in which each register
+group loads, holds unread values and isolates unused arithmetic, and the
+layout keeps the placer's own buffering virtual. The block's ports equal
+release 1.0's in every cycle of the twelve testbench runs. `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` from a clean clone of commit 8aa07ec,
+into an empty build folder with an empty HOME, rebuilt synthesis to GDS
+and the hand-off views and passed every item: the release run of the
+sign-off command (SIGNOFF PASS, 30 passed), power with glitches against
+both recovery targets, the static IR drop with glitches, and every other
+own check with its planted fault (*Closure and release*, section 6).
+One own item stays open in signoff/pending: global routing ends with 16
+tracks of overflow, which detailed routing clears. Release 1.0 stays
+signed off at commit e484b71, and `make signoff` at that commit rebuilds
+it.
 
 ## Targets and measured results
 
-The sign-off figures of release 1.1 come from the release run of the
-sign-off command in `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of commit 261f47e, whose build was byte-identical to the working
-build (final DEF 7f4d9d0de61ca24a). The figures of `make power-delays`,
-`make ir-drop`, `make clock-tree` and `make clock-gating` come from the
-working build of the same layout; the first clean-clone run gave the
-same power-with-delays report. Release 1.0's figures, from its own
-release run at commit ada6cc8, stand beside them.
+Release 1.1's figures come from its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 8aa07ec (final DEF
+7f4d9d0de61ca24a, byte-identical to the working build): the sign-off
+command's figures from its release run, and those of `make power-delays`,
+`make ir-drop`, `make clock-tree` and `make clock-gating` from the items
+of the same run; the port traces come from `make ci` (section *Building
+and testing*). Release 1.0's figures, from
+its own release run at commit ada6cc8, stand beside them; its figures
+with glitches come from the same checks run on its layout afterwards.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
@@ -81,8 +80,8 @@ gate and port traces equal to release 1.0's; the twelve testbench runs,
 bit-exact against the model; synthesis to GDS with the ECO stage; the
 project's own checks, among them power with glitches and the static IR
 drop with glitches; and the hand-off views, of which the LEF and Liberty
-are rebuilt and committed. The hand-off item that adds the power report
-with glitches has not yet run in a release run.
+are rebuilt and committed; the hand-off's power report is the one with
+glitches, with the reports without delays beside it.
 
 Open:
 
@@ -104,6 +103,9 @@ Open:
 - From an unknown start, the core reset reaches s_resp_tready more than
   2.7 ns after its assertion with typical delays, which the testbench's
   first reset check sees in the runs with delays.
+- The full DRC with every deck part and the kit's extra rules has not
+  yet been run on release 1.1's GDS; the release run's DRC item, which
+  leaves the extra rules out above 10,000 cells, found no marker.
 - The testbench runs take about 60 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
 - The locked `cells = 66000` allows 99,000 where the requirement implies
