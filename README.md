@@ -134,8 +134,8 @@ traces against release 1.0, the flow through global placement with its gate, the
 floorplan and scan check and its planted faults, the equivalence proof of
 the placed netlist, and the early sign-off run on the placed DEF.
 `.ci/run` installs what it needs and calls it. From a clean clone with an
-empty HOME it passed in 12 minutes 50 seconds on 4 threads (commit
-e1ed97b).
+empty HOME it passed in 14 minutes 18 seconds on 4 threads (commit
+fc98fc5), port traces 12 of 12 equal to release 1.0's.
 
 `make signoff` rebuilds synthesis to GDS with the ECO stage and the
 hand-off views from a clean checkout, runs `signoff run
