@@ -298,11 +298,16 @@ The IR-drop item analysed 58.100 mW on each rail against 58.148 mW from
 the power analysis (0.08% apart) and found 23.88 mV on VDD and 23.38 mV
 on VSS at 1.25 times that power, against 24.00 mV.
 
+A release of over 10,000 cells leaves out the kit's extra DRC rules, so
+``signoff run --only drc`` ran every deck part with the extra rules in a
+run of its own, on the working build's GDS at commit 8aa07ec, from 07:13
+to 08:14 (61 min 18 s, 8 threads): PASS, 3 of 3 items, no marker. That
+GDS differs from the release run's only in the dates of its library and
+structure headers (1 BGNLIB and 488 BGNSTR records; every other record
+of the 12,405,259 is equal), so the result holds for the release's GDS.
+
 Not checked, or left, in release 1.1:
 
-- The full DRC with every deck part and the extra rules, which release
-  1.0 ran on its own, has not yet been run on release 1.1's GDS. The
-  release run's DRC item, without the extra rules, found no marker.
 - Global routing ends at 16 tracks of overflow on edges with free
   tracks; the item stands in signoff/pending as the project's own.
 - Six mutants survive, each traced in *Mutant survivors* and

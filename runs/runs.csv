@@ -44,3 +44,4 @@ recovery/record-1.1,sign-off,0.546,not run,0.099,16,not run,2517598,signoff run 
 closure/release-1.1-first,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release from a clean clone of 8e246e6; SIGNOFF PASS 30 passed; every own item passed but ir-drop (race with power-delays-bad); stopped after 87 min
 closure/release-1.1-second,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release from a clean clone of 261f47e; SIGNOFF PASS 30 passed; every item that ended passed; stopped after 86 min while power-delays ran
 closure/release-1.1,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of 8aa07ec; SIGNOFF PASS 30 passed; every own item passed (power with glitches 58.094 mW; IR at 1.25x with glitches 1.990% VDD 1.948% VSS); exit 0 after 100 min 19 s
+closure/drc-1.1,sign-off,not run,not run,not run,16,0,2517598,signoff run --only drc with every deck part and the extra rules on the working build GDS at 8aa07ec (differs from the release GDS only in header dates); PASS in 61 min

@@ -57,7 +57,7 @@ with glitches come from the same checks run on its layout afterwards.
 | Four active codes, without / with glitches | at most 40% of full load | 38.14% / 36.42% | 35.64% / 34.44% | `make power-delays` |
 | Size | about 33,000 cells (locked limit 66,000 planned) | 74,830 synthesized, 90,578 placed | 74,557, 89,662 | sign-off size, placement |
 | Outline | die at most 3,770,130 um2 | 3,770,129 um2 | same | sign-off goals |
-| Router violations, DRC, LVS | none, clean | 0, 0 markers, LVS pass | 0, 0 markers, LVS pass | sign-off routing, drc, lvs |
+| Router violations, DRC, LVS | none, clean | 0, 0 markers (extra rules too, run of their own), LVS pass | 0, 0 markers, LVS pass | sign-off routing, drc, lvs |
 | Coverage | 90% lines and branches | 99.58% lines, 96.87% branches | 99.56%, 97.04% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 | sign-off mutants |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | sign-off gatesim |
@@ -103,9 +103,6 @@ Open:
 - From an unknown start, the core reset reaches s_resp_tready more than
   2.7 ns after its assertion with typical delays, which the testbench's
   first reset check sees in the runs with delays.
-- The full DRC with every deck part and the kit's extra rules has not
-  yet been run on release 1.1's GDS; the release run's DRC item, which
-  leaves the extra rules out above 10,000 cells, found no marker.
 - The testbench runs take about 60 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
 - The locked `cells = 66000` allows 99,000 where the requirement implies
