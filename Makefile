@@ -46,6 +46,8 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/timing.mk
 -include scripts/docs.mk
+-include scripts/reset_assertion.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------
 # Sign-off
