@@ -225,6 +225,10 @@ The effect of each reset and its minimum length are given in
   synchronizer ahead of the ports.
 - Hold each reset low for at least its minimum length, with both clocks
   running.
+- Treat a transfer at a clock edge shortly after a reset is asserted as
+  possibly taken. The handshake and status outputs reach their reset
+  values only within the bound of *Interface*, section 7, and after
+  power-up they may be unknown until then.
 - Have the upstream send one beat with s_chip_tlast high on the chip
   stream and one null packet on s_resp after every reset of its own and
   after power-up (*Interface*, section 7).
@@ -315,9 +319,10 @@ estimates. The chip's own checks must cover those that concern it.
   typical routed delays, and added to the full-load run without delays
   (*Load power with routed delays, release 1.0*, section 2). Only the
   typical corner is analysed. From an unknown start, the core reset
-  reaches s_resp_tready more than 2.7 ns after its assertion in the run with
+  reaches s_resp_tready 3.283 ns after its assertion in a run with
   typical delays, so that output is unknown at the first clk_core edge
-  of a reset from power-up.
+  of a reset from power-up, 2.759 ns after assertion (*Reset assertion,
+  release 1.1*, section 2).
 - The IR analysis is static. Dynamic drop and the current density of the
   taps and of the chip's vias onto them were not analysed.
 - The sign-off record lists more items (*Closure and release*,

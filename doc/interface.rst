@@ -292,14 +292,22 @@ reset on a clock edge and clear the far side of the FIFO. Both clocks must
 run during a reset.
 
 While a reset is asserted, and until both domains have left reset,
-s_chip_tready is low. It falls at once when either reset is asserted.
-s_resp_tready and m_sym_tvalid are low while the core is in reset, and
-s_resp_tready rises no earlier than the second clk_core edge after
-rst_core_n is released. s_chip_tready rises no earlier than the fourth
+s_chip_tready is low. s_resp_tready and m_sym_tvalid are low while the
+core is in reset, and s_resp_tready rises no earlier than the second
+clk_core edge after rst_core_n is released. s_chip_tready rises no earlier than the fourth
 clk_chip edge after the later of the two releases, because the chip side
 of the FIFO leaves either reset through a two-stage synchronizer of its
 own. A transfer in the first cycle in which TREADY is
 high is taken normally.
+
+Assertion takes effect through the reset buffering and the output
+registers, not at once. s_chip_tready (either reset) and s_resp_tready,
+m_sym_tvalid, status_busy and status_error (rst_core_n) are 0 within
+7.0 ns of the falling edge at the reset port, at the slow corner
+(*Reset assertion, release 1.1*, section 5). No transfer is accepted from
+7.0 ns after assertion on. A transfer at an earlier clock edge may be
+taken or discarded, and after power-up these outputs may be unknown
+until then.
 
 After either reset the chip stream is dropped up to and including the next
 beat with s_chip_tlast high. After a core reset s_resp is dropped up to and
