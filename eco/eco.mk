@@ -170,3 +170,38 @@ eco-port-trace: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory port-trace PORT_TRACE_DIR=$(ECO_BENCH_DIR)/port_trace PORT_TRACE_RTL=$(ECO_SRC)/rtl \
 	    PORT_TRACE_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES) tb/port_trace.sv)" \
 	    CELL_MODELS="$(addprefix $(ECO_SRC)/,$(CELL_MODELS))" $(ECO_RUN_ARGS)
+
+# ===============================================================
+# Reset assertion
+# ===============================================================
+
+# The ECO gives the clear pins of the s_resp_tready and m_sym_tvalid
+# registers buffers of their own. Its layout must bring every bounded
+# port to its reset value within 4.0 ns at the slow corner, which
+# release 1.1's layout misses on s_resp_tready and m_sym_tvalid.
+ECO_RESET_NS = 4.0
+
+.PHONY: eco-reset-assertion
+eco-reset-assertion:
+	@$(MAKE) --no-print-directory reset-assertion FLOW_DIR=$(ECO_FLOW_DIR) RESET_ASSERTION_NS=$(ECO_RESET_NS)
+	@mkdir -p $(ECO_DIR)/reset_release
+	@if $(MAKE) --no-print-directory reset-assertion RESET_ASSERTION_NS=$(ECO_RESET_NS) \
+	        RESET_ASSERTION_DIR=$(ECO_DIR)/reset_release > $(ECO_DIR)/reset_release.txt 2>&1; then \
+	    cat $(ECO_DIR)/reset_release.txt; echo "release 1.1's layout met $(ECO_RESET_NS) ns"; exit 1; \
+	fi
+	@grep '^FAIL  s_resp_tready' $(ECO_DIR)/reset_release.txt || { cat $(ECO_DIR)/reset_release.txt; exit 1; }
+	@grep '^FAIL  m_sym_tvalid' $(ECO_DIR)/reset_release.txt || { cat $(ECO_DIR)/reset_release.txt; exit 1; }
+	@echo "release 1.1's layout misses $(ECO_RESET_NS) ns, the ECO's layout meets it"
+
+# ===============================================================
+# Picture around the change
+# ===============================================================
+
+.PHONY: eco-picture
+eco-picture: runs/eco_eq_choice.png
+
+# Generated, and kept in runs/ with a 16-colour palette
+runs/eco_eq_choice.png: $(ECO_FLOW_DIR)/final.def flow/eco_picture.tcl
+	DEF=$< PICTURE=$(ECO_FLOW_DIR)/eco.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads 1 \
+	    flow/eco_picture.tcl > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 || { tail -25 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
+	convert $(ECO_FLOW_DIR)/eco.png -resize 1600x -colors 16 PNG8:$@

@@ -34,11 +34,18 @@ if {$spef ne ""} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${spef}_$corner.spef
     }
-    with_output_to_variable annotation { report_parasitic_annotation }
+    # A driver whose output is left open, as an ECO leaves one, has no
+    # net to annotate; every other driver must have parasitics.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set counts [regexp -all -inline {Found (\d+)} $annotation]
     if {[llength $counts] != 4} { error "report_parasitic_annotation not understood: $annotation" }
-    foreach {line count} $counts {
-        if {$count != 0} { error "nets without parasitics: $annotation" }
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+            error "nets without parasitics: $annotation"
+        }
     }
 }
 
