@@ -380,7 +380,7 @@ touch $reset_root
 # differ are mended from copies of its cells (make eco-plan's script).
 write_verilog $flow_dir/9_eco_edit.v
 exec python3 scripts/eq_choice_nets.py --liberty [lindex $::env(SLOW_LIBS) 0] $flow_dir/9_eco_edit.v \
-    --transplant $::env(ECO_GOLDEN) $reports/eq_choice_transplant.rpt --rounds 1 \
+    --transplant $::env(ECO_GOLDEN) $reports/eq_choice_transplant.rpt --rounds 1 --width 16384 \
     --timing $reports/eq_choice_timing.txt \
     --changed [lindex $roots 0] eco_eq_choice_0_y {*}[concat {*}[lmap mux $muxes {list --keep [$mux getName]_y}]] \
     > $reports/eq_choice_transplant.log

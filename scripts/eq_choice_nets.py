@@ -319,7 +319,8 @@ def compare(first, second, names, rounds, seed, hold):
         shared = [name for name in shared if any(re.fullmatch(pattern, name) for pattern in names)]
     differing = set()
     for _ in range(rounds):
-        values = {key: rng.getrandbits(WIDTH) for key in sorted(set(first_state) | set(second_state))}
+        sparse, dense = sample_groups(rng)
+        values = {key: state_word(rng, sparse, dense) for key in sorted(set(first_state) | set(second_state))}
         values.update({port: 0 if value == 0 else MASK for port, value in hold.items()})
         first_values = first.simulate({net: values[key] for key, net in first_state.items()}, rng)
         second_values = second.simulate({net: values[key] for key, net in second_state.items()}, rng)
@@ -382,6 +383,24 @@ def write_plan(netlist, candidates, path):
 # ===============================================================
 
 
+def state_word(rng, sparse, dense):
+    # A random word whose bits are mostly 0 in the sparse samples and
+    # mostly 1 in the dense ones, so that small and saturated register
+    # values are reached as well as uniform ones
+    word = rng.getrandbits(WIDTH)
+    few = rng.getrandbits(WIDTH) & rng.getrandbits(WIDTH) & rng.getrandbits(WIDTH) & rng.getrandbits(WIDTH)
+    many = MASK ^ few
+    return (word & ~(sparse | dense)) | (word & few & sparse) | ((word | many) & dense)
+
+
+def sample_groups(rng):
+    # A third of the samples each: uniform, sparse and dense
+    group = [rng.randrange(3) for _ in range(WIDTH)]
+    sparse = sum(1 << index for index, value in enumerate(group) if value == 1)
+    dense = sum(1 << index for index, value in enumerate(group) if value == 2)
+    return sparse, dense
+
+
 def shared_values(first, second, rounds, seed, hold):
     # Both netlists from the same random register states, several
     # rounds side by side in one wide word a net
@@ -391,7 +410,8 @@ def shared_values(first, second, rounds, seed, hold):
     second_values = {}
     rng = random.Random(seed)
     for _ in range(rounds):
-        values = {key: rng.getrandbits(WIDTH) for key in sorted(set(first_state) | set(second_state))}
+        sparse, dense = sample_groups(rng)
+        values = {key: state_word(rng, sparse, dense) for key in sorted(set(first_state) | set(second_state))}
         values.update({port: 0 if value == 0 else MASK for port, value in hold.items()})
         one = first.simulate({net: values[key] for key, net in first_state.items()}, rng)
         two = second.simulate({net: values[key] for key, net in second_state.items()}, rng)
@@ -413,6 +433,25 @@ def fan_in(netlist, nets):
         cone.add(net)
         stack.extend(logic[net][1])
     return cone
+
+
+def topological_copies(cells):
+    # Copies in an order where each comes after the copies it reads
+    done = []
+    seen = set()
+    for start in sorted(cells):
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in seen:
+                continue
+            if expanded:
+                seen.add(name)
+                done.append(name)
+                continue
+            stack.append((name, True))
+            stack.extend((item, False) for item in cells[name][2].values() if item in cells and item not in seen)
+    return done
 
 
 def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, keep, timing):
@@ -442,6 +481,9 @@ def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, ke
             found = carriers.get(value)
             if not found:
                 return default
+            found = [(inverted, net) for inverted, net in found if net not in affected]
+            if not found:
+                return default
             fitting = [(inverted, net) for inverted, net in found if loads[net] < MAX_FANOUT] or found
             inverted, net = min(fitting, key=lambda item: (our_arrival(item[1]) + GATE_NS * item[0], item))
             return (net, inverted)
@@ -450,6 +492,7 @@ def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, ke
             return value in carriers
 
     existing = Carriers()
+    affected = set()
     our_inputs = register_inputs(netlist)
     their_inputs = register_inputs(golden)
     missing = sorted(set(their_inputs) - set(our_inputs))
@@ -573,6 +616,21 @@ def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, ke
         print(f"rectify {ours_net} by {'!' if inverted else ''}{their_net}: {len(differing)} -> {len(after)} flops differ")
         differing = after
 
+    # A net after a replaced one no longer carries its start function,
+    # so no copy may start from it
+    readers = {}
+    for net, sources, _, _ in netlist.logic:
+        for item in sources:
+            readers.setdefault(item, []).append(net)
+    stack = list(replaced)
+    while stack:
+        net = stack.pop()
+        if net in affected:
+            continue
+        affected.add(net)
+        stack.extend(readers.get(net, []))
+
+    affected_all = affected
     replacements = []
     for ours_net, (their_net, inverted) in replaced.items():
         net = source(their_net)
@@ -625,6 +683,30 @@ def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, ke
                 stack.append(item)
     cells = {name: cell for name, cell in cells.items() if name in used}
 
+    # The patch as cells, simulated on states it was not found on
+    check_ours, check_theirs = shared_values(netlist, golden, 1, seed + 1, hold)
+    copies = {}
+    for name in topological_copies(cells):
+        master, output, pins = cells[name]
+        library = netlist.cells[master]
+        order, evaluate = compile_function(library["outputs"][output], library["inputs"])
+        copies[name] = evaluate({pin: copies.get(pins[pin], check_ours.get(pins[pin], 0)) for pin in order})
+    overrides = {ours_net: copies[net] if net in copies else check_ours[net] for ours_net, net in replacements}
+    patched = dict(check_ours)
+    for net, sources, order, evaluate in netlist.logic:
+        if net in overrides:
+            patched[net] = overrides[net]
+        elif net in affected_all:
+            patched[net] = evaluate({pin: patched.get(item, 0) for pin, item in zip(order, sources)})
+    wrong = []
+    for name in their_inputs:
+        value = copies[targets[name]] if name in targets else patched.get(our_inputs[name])
+        if value != check_theirs.get(their_inputs[name]):
+            wrong.append(name)
+    if wrong:
+        print(f"TRANSPLANT FAIL: the patch leaves {len(wrong)} flops different: " + " ".join(wrong[:6]))
+        return 1
+
     lines = [f"rectified_nets {len(replacements)}", f"differing_flops {len(targets)}",
              f"copied_cells {len(cells)}", f"remapped {remapped}"]
     for name, (master, output, pins) in cells.items():
@@ -640,10 +722,12 @@ def write_transplant(netlist, golden, rounds, seed, hold, path, changed_nets, ke
 
 
 def main():
+    global WIDTH, MASK
     parser = argparse.ArgumentParser(description="Find the nets of the E_q choice by simulation")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--rounds", type=int, default=3)
+    parser.add_argument("--width", type=int, default=WIDTH, help="samples simulated side by side")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--compare", help="a second netlist whose flop inputs must match")
     parser.add_argument("--plan", help="write the nets that the ECO edits to this file")
@@ -656,6 +740,8 @@ def main():
     parser.add_argument("--transplant", nargs=2, metavar=("GOLDEN", "OUT"),
                         help="write the cells of GOLDEN that the flops whose next state differs need")
     args = parser.parse_args()
+    WIDTH = args.width
+    MASK = (1 << WIDTH) - 1
 
     cells = read_liberty(args.liberty)
     netlist = Netlist(args.netlist, cells)
