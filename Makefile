@@ -22,9 +22,14 @@ SIGNOFF = signoff run signoff/cgjd.toml -j $(THREADS)
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
+# The patched copy of release 1.2 runs its design and bench checks and
+# the case that release 1.1 fails
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory bench port-trace
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/cgjd_eco.toml -j $(THREADS) --only design,bench --out $(BUILD)/ci/eco
+	$(MAKE) --no-print-directory eco-case eco-case-release
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
