@@ -306,6 +306,26 @@ also committed in ``views/``.
    Power without delays, each load             reports, for comparison      make power-reports      \
    ==========================================  ===========================  ======================  =====================
 
+6.1 Release 1.2
+---------------
+
+Release 1.2 is built as an ECO on release 1.1's routed layout (*Functional
+ECO of the E_q choice on release 1.1*) and is not yet declared, so the
+committed views are still release 1.1's. Its changes at the ports are
+the following.
+
+- Symbols. The twelve runs of the bench give the same port traces as
+  release 1.1. Inputs whose E_q candidates differ in sign, such as the
+  weak chips of the cell_edge case, give corrected symbols, up to 8,192
+  LSB different from release 1.1's.
+- Reset assertion. s_resp_tready and m_sym_tvalid reach their reset
+  values 3.503 and 2.748 ns after the falling edge of rst_core_n at the
+  slow corner, against 6.366 and 4.886 ns in release 1.1. Every bounded
+  output then falls within 4.0 ns. The bound of *Interface*, section 7,
+  stays 7.0 ns, which holds for both releases.
+- Pins, outline, taps and clock trees are unchanged, and the timing
+  models change only on the paths through the new cells.
+
 7 Not checked
 =============
 

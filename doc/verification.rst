@@ -718,21 +718,28 @@ change an output, so they are listed and not killed.
   Nothing reads the difference between OUTPUT_PASS and DRAIN in the
   715 cycles between. The gate checks do not see it either.
 
-4.1 Known defect
-----------------
+4.1 Defect of the E_q choice
+----------------------------
 
-The choice of E_q in the sequencer compares E_u with E_out unsigned
-(``rtl/sequencer.sv``, the compare of bound_base plus the length against
+The choice of E_q in the sequencer of releases 1.0 and 1.1 compares E_u
+with E_out unsigned (the compare of bound_base plus the length against
 exponent_u), where *Arithmetic*, section 4.3, defines a signed maximum.
-When E_u < 0 <= E_out, the RTL takes E_u. Release 1.0 holds the same
-expression. In the twelve runs it happens at 2 of 382 choices, both in
-the capped last iteration, whose q is never used, so every symbol is
-exact. Cases built from the masks case with responses and chips scaled
-down by 16 to 256 and a cap of 15, which the model accepts, make the RTL
-miss 10 to 13 symbols by 1 to 5 LSB, and a copy with a signed compare
-passes them. Whether these inputs lie within *Interface* in every rule
-was not checked. A fix changes the ports against release 1.0 for such
-inputs, so it is left to a later release with a case of its own.
+When E_u < 0 <= E_out, the RTL takes E_u. In the twelve runs it happens
+at 2 of 382 choices, both in the capped last iteration, whose q is never
+used, so every symbol is exact.
+
+The case cell_edge (*Failing case of the E_q choice*) reaches the defect
+with inputs that the model's *Interface* checks accept: chips 30 dB
+weaker than the masks case give E_u < 0 <= E_out in used iterations of
+fields 0 and 1, and a directed field 2 gives the other order. Release
+1.1's RTL misses 12 of its 396 symbols. Release 1.2 corrects the compare
+by a patch on a copy of the RTL, and the copy passes the case
+bit-exactly and the twelve runs with the same cycles and port traces.
+The case is not one of the twelve locked runs. It enters the copy
+through its own patch and runs on every landing (``make eco-case``),
+together with the same case on release 1.1's RTL, which must fail
+(``make eco-case-release``). The layout of the fix is in *Functional ECO
+of the E_q choice on release 1.1*.
 
 5 Floorplan and scan check
 ==========================

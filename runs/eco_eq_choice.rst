@@ -1,0 +1,247 @@
+..
+   ---------------------------------------------------------------
+   eco_eq_choice.rst: functional ECO of the E_q choice, release 1.2
+   ---------------------------------------------------------------
+
+==================================================
+Functional ECO of the E_q choice on release 1.1
+==================================================
+
+1 Change
+========
+
+Release 1.2 corrects the E_q choice of the sequencer to the signed
+maximum of *Arithmetic*, section 4.3 (eco/sequencer_signed.patch, on a
+copy of the RTL), and shortens the reset assertion path of two output
+registers that the power-recovery layout of release 1.1 had lengthened
+(*Reset assertion, release 1.1*). Both changes are made by the scripted
+stage flow/eco_eq_choice.tcl on release 1.1's final database
+(``make eco-layout``), followed by the flow's final stage in a folder of
+its own (``make eco-final eco-gds``). Release 1.1's sources, constraints
+and layout scripts are unchanged, and ``make gds`` still gives its final
+DEF (7f4d9d0de61ca24a, rebuilt on this machine before the ECO).
+
+The stage finds what it edits by function, not by instance name.
+scripts/eq_choice_nets.py simulates the start netlist with the Liberty
+functions of its cells over 4,096 random register states and lists the
+nets that carry the unsigned choice, the sign of the sum and the sign of
+E_u.
+
+2 Metal-only attempt
+====================
+
+A change of wires alone needs either a net that already carries the
+signed choice (or its correction term), or spare cells that can be wired
+to form it. The plan found neither: of the 15 nets that carry the
+choice, none carries the signed one, and the start layout holds no logic
+cell whose output reaches no pin. The fix is therefore a placement ECO:
+new cells go into the sites of fillers, and only those fillers are
+removed. The reset change alone could have been made with wires only
+(the clear pins moved onto the multiplexer's net), but that would load
+the root of the core reset tree with about 2.4 mm of wire, and the
+placement ECO was needed anyway.
+
+3 Logic
+=======
+
+The choice is corrected where it is formed. Where the signs of the sum
+and of E_u differ, the signed choice is bound_any and the sign of E_u,
+and elsewhere it equals the unsigned one. Each of the two nets that form
+the choice gets a 2:1 multiplexer on the sign difference, fed from the
+earliest copies of the two signs (5 cells).
+
+This alone was not enough. Comparing every flop input of the edited
+netlist with the resynthesized patched RTL from shared random states
+(``make eco-compare``) left 12 flops different: q_term[9],
+round_amount[1:5] and sigma_amount[0:5]. Synthesis of release 1.1 had
+used implications of the unsigned compare in the logic after the
+choice. With an unsigned choice, E_u negative implies the sum's upper
+bits set, and bits 9 and 10 of q_exponent were formed from that, not
+from a multiplexer. The stage therefore mends the rest from the
+resynthesized netlist (files.synth of the ECO configuration):
+
+- It searches for nets of the edited netlist whose function differs
+  from a net of the resynthesized netlist only in states where the
+  choice changed, and whose replacement removes flops from the differing
+  set. Six such nets were found. The first, q_exponent bit 9, removed
+  seven flops at once.
+- Each replacement net is a copy of the resynthesized cells that form
+  it, cut at every net of the edited netlist with the same function
+  (the earliest such net, and never one at the fanout limit of 8). The
+  logic ahead of the new multiplexers is not edited.
+- A net that lies after a replaced net no longer carries its start
+  function, so no copy starts from one.
+- Copies take the next drive strength where the library has one, and a
+  copied NAND3B is split into a NOR2B and a NAND2 so that its late input
+  passes one gate.
+- Before the plan is written, the patch is simulated as cells on 16,384
+  states that the search did not use, a third of them uniform, a third
+  with mostly 0 and a third with mostly 1 register bits, and the plan is
+  refused if any flop differs.
+
+The old drivers of the six replaced nets stay in place with their
+outputs open. The search and its checks are sampling, not proof. An
+earlier version that allowed copies to start after a replaced net and
+sampled uniform states only passed its own simulation, and was then
+refused by sign-off's equivalence check on round_amount[1:5] and by the
+gate-level runs of the bench (section 6). The equivalence proof of
+section 7 is the check that counts.
+
+4 Reset of the handshake outputs
+================================
+
+The stage traces s_resp_tready and m_sym_tvalid back through buffers to
+their registers, and those registers' clear pins back through the reset
+buffer chain to the first net after the test-mode multiplexer. Each
+clear pin then gets its own sg13g2_buf_8 on that net, placed beside the
+multiplexer. ``make eco-reset-assertion`` times the result:
+
+::
+
+   PASS  s_resp_tready  from rst_core_n: slow max 3.503 ns, fast min 1.242 ns, bound 4.0 ns
+   PASS  m_sym_tvalid   from rst_core_n: slow max 2.748 ns, fast min 1.043 ns, bound 4.0 ns
+   PASS  status_busy    from rst_core_n: slow max 3.643 ns, fast min 1.311 ns, bound 4.0 ns
+   FAIL  s_resp_tready  from rst_core_n: slow max 6.366 ns, fast min 2.244 ns, bound 4.0 ns
+   FAIL  m_sym_tvalid   from rst_core_n: slow max 4.886 ns, fast min 1.751 ns, bound 4.0 ns
+   release 1.1's layout misses 4.0 ns, the ECO's layout meets it
+
+The first three lines are the ECO layout, the two FAIL lines release
+1.1's. s_resp_tready falls 2.863 ns sooner and m_sym_tvalid 2.138 ns
+sooner than in release 1.1, and both sooner than in release 1.0 (5.438
+and 4.072 ns). status_busy and status_error are 0.095 ns later, from the
+two new loads on the multiplexer's net. The removal check of the two
+registers at the fast corner keeps 0.27 ns (the worst removal slack of
+the block is 0.28 ns). The testbench's first reset check with routed
+typical delays was not rerun on the ECO layout.
+
+5 Before and after
+==================
+
+The ECO stage reports the following (make eco-layout, working tree on
+top of 2810eae):
+
+======================================  =========
+Figure                                  ECO
+======================================  =========
+logic cells added                       40
+start cells moved, resized or removed   0
+fillers removed                         48
+fillers added                           25
+nets routed again                       70
+detailed-route violations               0
+======================================  =========
+
+The 40 logic cells are 5 for the choice, 2 reset buffers, and 33 copies
+of resynthesized cells. The routed timing of the flow's final stage, in
+ns, before and after:
+
+=====================  ===========  =====
+Flow report            Release 1.1  ECO
+=====================  ===========  =====
+setup, slow            +0.469       -0.137
+hold, slow             +0.309       +0.309
+setup, fast            +2.627       +2.627
+hold, fast             +0.098       +0.098
+=====================  ===========  =====
+
+Sign-off's own timing of both layouts (``signoff run`` of release 1.1's
+configuration with ``--only slack``, and the full run of the ECO
+configuration, both on this machine) gives the following worst slacks,
+in ns, with the ECO's goal of release 1.1 less 20 ps.
+
+=======  ===========  ======  ========  ========  ======  ========
+Mode     Corner       Setup             Goal      Hold
+-------  -----------  ----------------  --------  ----------------
+\        \            1.1     ECO       \         1.1     ECO
+=======  ===========  ======  ========  ========  ======  ========
+func     slow         0.546   -0.066    0.526     0.304   0.304
+func     typical      1.895   1.895     1.875     0.182   0.182
+func     fast         2.635   2.635     2.615     0.099   0.099
+shift    slow         1.970   1.877     1.950     0.304   0.305
+shift    typical      4.089   4.026     4.069     0.182   0.182
+shift    fast         5.302   5.262     5.282     0.099   0.099
+=======  ===========  ======  ========  ========  ======  ========
+
+Hold is unchanged in every mode and corner. Setup misses its goal in
+func at the slow corner and in every shift corner, where the new logic
+sits on a path timed against the 40 ns shift clock with 1.877 ns to
+spare.
+
+The worst path runs from bound_total_less through the sum and the
+resynthesized logic of round_amount[5]:
+
+::
+
+   5  0.030  0.173  0.209  7.085 v u_sequencer._14457_/Y (sg13g2_a21oi_2)
+   1  0.014  0.261  0.307  7.392 ^ eco_t_14/Y (sg13g2_o21ai_1)
+   1  0.016  0.259  0.363  7.756 ^ eco_t_13/X (sg13g2_xor2_1)
+   ...
+   1  0.017  0.197  0.237  8.716 v eco_t_21/Y (sg13g2_o21ai_1)
+   1  0.149  0.241  0.314  9.297 v rebuffer75208/Y (sg13g2_inv_4)
+                                    -0.137   slack (VIOLATED)
+
+The picture (``make eco-picture``) shows the placement around the change
+with the wires hidden: the new logic cells in green, the two reset
+buffers in yellow at the lower left beside the test-mode multiplexer.
+Two copies that drive the enables of round_amount and sigma_amount lie
+outside the window, near the logic they read (at x = 855 and 1,297 um).
+
+.. image:: eco_eq_choice.png
+
+6 Attempts on timing
+====================
+
+Release 1.1 left the paths through the choice with 0.70 to 0.74 ns of
+slack at the slow corner. The signed compare's logic after the choice is
+deeper, and the ECO's targets ask for no more than 20 ps below release
+1.1's worst slack. The attempts, each a full run of the stage, gave the
+following flow figures at the slow corner:
+
+1. An XOR of each choice net with bound_any and the sign difference:
+   -0.089 ns, but 12 flops still differed from the patched RTL (section
+   3), so it was not a fix.
+2. Multiplexers on the choice and copies of the resynthesized cells,
+   where one replacement moved the loads of E_u's sign onto q_exponent
+   bit 11 and ran the choice back into the compare: -4.266 ns. The logic
+   ahead of the multiplexers is now kept out of the search.
+3. The same with copies one drive strength up and placed at the mean of
+   their neighbours: -0.275 to -0.382 ns.
+4. Complemented matches taken from nets that already carry them instead
+   of new inverters, copies held near the driver they replace, and the
+   NAND3B split: +0.013 ns, but with a fanout of 9 on one net. With the
+   fanout limit kept and the earliest matching net taken: -0.081 ns
+   (+0.004 ns in sign-off's own timing), but this netlist was wrong
+   (section 3).
+5. The late copy split on its latest input into two cofactors and a
+   multiplexer: -0.341 ns and 64 cells, since the late input reaches the
+   cone through several nets. Dropped.
+6. The router's setup repair of the new cells and nets only, with every
+   start cell and net held: it saw -0.488 ns on estimated wires, and its
+   resized cells failed the site check when placed again. Dropped.
+
+7. The netlist corrected as in section 3: -0.137 ns. A stronger pull
+   of the copies towards the nets they replace gave -0.131 ns and was
+   not kept.
+
+The setup goals and the slack limit at the slow corner are not met by
+the ECO. The cause is the depth of the resynthesized logic from the sum
+to round_amount[5], about seven gates after a net that arrives 7.1 ns
+into the 7.518 ns cycle, and the library's single size of o21ai and
+xor2.
+
+7 Checks
+========
+
+- ``make eco-compare``: COMPARE PASS, 11,321 flop inputs of the ECO
+  netlist equal to those of the resynthesized patched RTL over 16,384
+  random states.
+- The sign-off configuration of release 1.2 (signoff/cgjd_eco.toml) and
+  its results are in *Closure and release*.
+
+8 Not checked
+=============
+
+- The delay-annotated testbench run from power-up was not rerun on the
+  ECO layout.
+- The ECO's own equivalence proof against the patched RTL is listed
+  with the sign-off results, not here.

@@ -1,0 +1,283 @@
+# ---------------------------------------------------------------
+# cgjd_eco.toml: sign-off configuration of release 1.2, the E_q ECO
+# ---------------------------------------------------------------
+
+include = "signoff/cgjd.limits.toml"
+design  = "build/eco/src/design.json"
+patience = 3
+
+# The patched copy of the sources and the ECO stage's layout, built by
+# make eco-source, eco-synth and eco-gds on release 1.1's final layout
+[vars]
+layout  = "eco/flow"
+handoff = "handoff"
+
+[files]
+synth = "build/eco/synth/cgjd.v"
+def   = "build/$layout/final.def"
+gds   = "build/$layout/final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cgjd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cgjd_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------
+
+# The cell-edge case of the copy, whose E_q candidates have different
+# signs; the locked runs stay as they are
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["build/eco/src/tb/axis_rules.sv", "build/eco/src/tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=masks +case=cell_edge +case_folder=build/eco/src/tests/cases"]
+
+# ---------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ---------------------------------------------------------------
+
+# The status outputs leave on the south edge with the symbols
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# In shift mode the stream ports keep their functional budgets, against
+# the 40 ns shift clock
+[[timing.port]]
+name      = "s_chip_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.8]
+output_ns = [0.0, 9.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "s_resp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "m_sym_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# Scan ports: timed in both modes once the chains are stitched, against
+# the clock of each mode
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# The kit's 256x48 and 256x64 views state the read-data load limit as
+# 6.4e-14 pF, a unit slip for 0.064 pF (the 256x32 view and every delay
+# table end at 0.064 pF). The SDC holds these pins to 0.064 pF.
+[[timing.macro_pin]]
+name   = ["rxbuf*.u_macro/A_DOUT*", "vec_*.u_macro/A_DOUT*", "chprod*.u_macro/A_DOUT*"]
+reason = "Liberty's max_capacitance of 6.4e-14 pF on A_DOUT is a unit slip for 0.064 pF"
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.u_chip_fifo.read_gray", "u_ingress.u_chip_fifo.write_gray"]
+reason = "Gray-coded pointers of the chip-rate FIFO, two stages of sync_cell each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.u_chip_fifo.entries[*].stored"]
+to     = ["u_ingress.u_chip_fifo.beat_data", "u_ingress.u_chip_fifo.beat_last", "u_ingress.u_chip_fifo.beat_user"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_ingress.u_core_reset.u_sync.first_stage", "u_ingress.u_core_reset.u_sync.q", "u_ingress.u_core_far_reset.u_sync.first_stage"]
+reason = "core reset into its own synchronizer and the chip-side synchronizer of both edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_chip_n"]
+to     = ["u_ingress.u_chip_reset.u_sync.first_stage", "u_ingress.u_chip_reset.u_sync.q", "u_ingress.u_chip_far_reset.u_sync.first_stage"]
+reason = "chip reset into its own synchronizer and the core-side synchronizer of both edges"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_chip_n"]
+to     = ["u_ingress.u_chip_fifo.s_chip_tready"]
+reason = "either reset clears s_chip_tready at once, as the specification requires; its D input stays 0 until both synchronized resets have released"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+
+# The window is the 5 ms subframe of six fields; the workload run's
+# seventh field, after it, serves only the iteration figure.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------
+
+# Release 1.1's final layout is the start. The ECO places new cells in
+# the sites of fillers that it removes and adds fillers to the sites
+# left over; fill is not compared, so no exception is needed, and every
+# start cell stays where it was.
+[frozen]
+start = "build/flow/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# The ECO's own targets. Its size: no start cell moved, at most 60 cells
+# added and 150 nets routed again.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 150
+
+# Worst slack in each mode and corner at most 20 ps below release 1.1's
+# sign-off figures (setup, then hold)
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.5261
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.2844
+
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min    = 1.8747
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min    = 0.1621
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min    = 2.6146
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.0789
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min    = 1.9504
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.2845
+
+[[goal]]
+figure = "setup_slack_shift_typ_1p20V_25C_ns"
+min    = 4.0690
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min    = 0.1621
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min    = 5.2815
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.0789
+
+# Power at most release 1.1's 45.664 mW plus 1%, and the power recovery
+# goal of release 1.1, 10% below release 1.0's 62.39 mW
+[[goal]]
+figure = "power_mw"
+max    = 46.1
+
+[[goal]]
+figure = "power_mw"
+max    = 56.0
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+# The abstract and the timing models, as make handoff builds them from
+# the final layout; make views copies them here.
+[[rebuilt]]
+committed = "views/cgjd.lef"
+built     = "build/$handoff/cgjd.lef"
+
+[[rebuilt]]
+committed = "views/cgjd_*.lib"
+built     = "build/$handoff/cgjd_*.lib"

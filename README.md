@@ -26,6 +26,22 @@ tracks of overflow, which detailed routing clears. Release 1.0 stays
 signed off at commit e484b71, and `make signoff` at that commit rebuilds
 it.
 
+**Release 1.2 is built but not signed off.** It corrects the E_q choice
+to the signed maximum of *Arithmetic* 4.3 as a patch on a copy of the
+RTL (eco/), and as a placement ECO on release 1.1's routed database
+(`make eco-layout eco-final eco-gds`): 40 new cells in filler sites, no
+start cell moved, 70 nets routed again, and buffers of their own for the
+clear pins of s_resp_tready and m_sym_tvalid, whose reset assertion the
+power-recovery layout had lengthened. Its sign-off configuration,
+signoff/cgjd_eco.toml, proves the ECO netlist equal to the resynthesized
+patched RTL, and its full run on the working tree of commit b27231f
+passed equivalence, the RTL check, frozen placement, gate-level runs,
+power, IR drop and LVS, but setup at the slow corner misses by 0.066 ns
+on one endpoint and the ECO's slack goals are not met (*Functional ECO
+of the E_q choice on release 1.1*). `make signoff` and the committed
+views are still release 1.1's. Release 1.0 is commit e484b71, release
+1.1 commit fc98fc5.
+
 ## Targets and measured results
 
 Release 1.1's figures come from its release run, `make signoff
@@ -93,16 +109,19 @@ Open:
   bars are met. The sign-off command's bench refuses bound checks, so
   the gate checks do not count there.
 - The choice of E_q compares unsigned where *Arithmetic* asks for a
-  signed maximum, in release 1.0 as well. No testbench case reaches it,
-  and cases scaled down outside the test set miss symbols by 1 to 5 LSB
-  (*Verification*, section 4.1). A fix would change the ports against
-  release 1.0 and is left to a later release.
+  signed maximum, in releases 1.0 and 1.1. The cell_edge case, within
+  *Interface*, makes release 1.1 miss 12 of 396 symbols (*Verification*,
+  section 4.1). Release 1.2's ECO corrects it but misses setup by 0.066
+  ns at the slow corner, with its slack goals (signoff/pending).
 - Idle power rose from 3.81 to 4.67 mW with the 83 added clock gates,
   so the quarter load stands at 38.1% of full load against its 40%
   limit, and the IR drop with glitches leaves 0.12 mV of its 24 mV.
-- From an unknown start, the core reset reaches s_resp_tready more than
-  2.7 ns after its assertion with typical delays, which the testbench's
-  first reset check sees in the runs with delays.
+- The core reset reaches s_resp_tready 6.366 ns after assertion at the
+  slow corner in release 1.1 (5.438 ns in release 1.0), within the
+  7.0 ns bound that *Interface* section 7 now states, and after the first
+  clk_core edge in the runs with typical delays (*Reset assertion,
+  release 1.1*). Release 1.2's ECO brings it to 3.503 ns; the runs with
+  delays were not repeated on that layout.
 - The testbench runs take about 60 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
 - The locked `cells = 66000` allows 99,000 where the requirement implies
@@ -129,7 +148,9 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the RTL bench with the bound gate checks, the port
 traces against release 1.0, the flow through global placement with its gate, the
 floorplan and scan check and its planted faults, the equivalence proof of
-the placed netlist, and the early sign-off run on the placed DEF.
+the placed netlist, the early sign-off run on the placed DEF, and the
+design and bench checks of release 1.2's patched copy with its cell_edge
+case, which release 1.1's RTL must fail.
 `.ci/run` installs what it needs and calls it. From a clean clone with an
 empty HOME it passed in 14 minutes 18 seconds on 4 threads (commit
 fc98fc5), port traces 12 of 12 equal to release 1.0's.
@@ -147,7 +168,11 @@ own check (`scan-shift-final`, `reset-x-final`, `clock-tree`,
 `check-floorplan-final`, `port-trace`), each with a `-bad`
 target that runs it on a planted fault and must fail there. The gate
 checks run in `make bench`, and `make gate-checks-bad` and
-`make gate-checks-datapath-bad` show them refusing faulty RTL. Pass the same
+`make gate-checks-datapath-bad` show them refusing faulty RTL. Release
+1.2's targets are `make eco-source`, `eco-synth`, `eco-case`,
+`eco-case-release`, `eco-bench`, `eco-port-trace`, `eco-layout`,
+`eco-final`, `eco-gds`, `eco-compare`, `eco-equiv`,
+`eco-reset-assertion` and `eco-picture`. Pass the same
 `THREADS` to every layout target, since the thread count is part of each
 stage's inputs.
 
