@@ -232,11 +232,22 @@ xor2.
 7 Checks
 ========
 
+On the layout of section 5:
+
 - ``make eco-compare``: COMPARE PASS, 11,321 flop inputs of the ECO
   netlist equal to those of the resynthesized patched RTL over 16,384
-  random states.
-- The sign-off configuration of release 1.2 (signoff/cgjd_eco.toml) and
-  its results are in *Closure and release*.
+  states.
+- ``make eco-equiv``: the project's equivalence proof of the ECO netlist
+  against the patched RTL, EQUIVALENT (exit 0) in 75 s.
+- ``make eco-reset-assertion``: section 4.
+- ``signoff run signoff/cgjd_eco.toml`` (full run, working tree of
+  b27231f, in build/signoff/eco-final): equiv, rtl, frozen (ports, pins,
+  pin order, outline, clock tree, placement), gatesim 24 of 24, power,
+  ir, lvs, mutants, structure, crossings, electrical, parasitics,
+  routing, antenna and every timing check but one passed. slack failed
+  on setup/func/slow_1p08V_125C (-0.066 ns, one endpoint), and rebuilt
+  failed because the committed views are release 1.1's. Both are rows
+  of signoff/pending.
 
 8 Not checked
 =============
