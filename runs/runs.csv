@@ -47,4 +47,4 @@ closure/release-1.1,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNO
 closure/drc-1.1,sign-off,not run,not run,not run,16,0,2517598,signoff run --only drc with every deck part and the extra rules on the working build GDS at 8aa07ec (differs from the release GDS only in header dates); PASS in 61 min
 eco_eq_choice/xor-roots,eco,-0.089,not run,0.098,not run,0,not run,flow final report; XOR at the two choice nets only; 12 flops still differ from the patched RTL
 eco_eq_choice/transplant-first,eco,-0.081,not run,0.098,not run,0,not run,flow final report; sign-off setup +0.004; refused by sign-off equiv on round_amount[1:5] and gatesim
-eco_eq_choice/final,eco,-0.066,-0.066,0.099,not run,0,2517716,sign-off full run of signoff/cgjd_eco.toml on the working tree of b27231f; 40 cells added; equiv rtl frozen gatesim power ir lvs pass; flow report -0.137
+eco_eq_choice/final,eco,-0.066,-0.066,0.099,not run,0,2518070,sign-off full run of signoff/cgjd_eco.toml on the working tree of b27231f; 40 cells added; equiv rtl frozen gatesim power ir lvs pass; flow report -0.137
