@@ -152,8 +152,9 @@ the placed netlist, the early sign-off run on the placed DEF, and the
 design and bench checks of release 1.2's patched copy with its cell_edge
 case, which release 1.1's RTL must fail.
 `.ci/run` installs what it needs and calls it. From a clean clone with an
-empty HOME it passed in 14 minutes 18 seconds on 4 threads (commit
-fc98fc5), port traces 12 of 12 equal to release 1.0's.
+empty HOME it passed in 19 minutes 56 seconds on 8 threads (commit
+1353079, with the release 1.2 copy's checks), port traces 12 of 12 equal
+to release 1.0's.
 
 `make signoff` rebuilds synthesis to GDS with the ECO stage and the
 hand-off views from a clean checkout, runs `signoff run
