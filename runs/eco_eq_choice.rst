@@ -247,12 +247,16 @@ On the layout of section 5:
   routing, antenna and every timing check but one passed. slack failed
   on setup/func/slow_1p08V_125C (-0.066 ns, one endpoint), and rebuilt
   failed because the committed views are release 1.1's. Both are rows
-  of signoff/pending.
+  of signoff/pending. The run was stopped after 93 minutes while its DRC
+  (every deck part with the extra rules) was still running, so drc,
+  levels, goals, faults and record did not report on the ECO layout.
 
 8 Not checked
 =============
 
 - The delay-annotated testbench run from power-up was not rerun on the
   ECO layout.
+- DRC of the ECO layout did not finish (section 7). The router reported
+  no violation after the ECO's detailed route.
 - The ECO's own equivalence proof against the patched RTL is listed
   with the sign-off results, not here.

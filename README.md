@@ -36,7 +36,7 @@ power-recovery layout had lengthened. Its sign-off configuration,
 signoff/cgjd_eco.toml, proves the ECO netlist equal to the resynthesized
 patched RTL, and its full run on the working tree of commit b27231f
 passed equivalence, the RTL check, frozen placement, gate-level runs,
-power, IR drop and LVS, but setup at the slow corner misses by 0.066 ns
+power, IR drop and LVS (its DRC was stopped unfinished), but setup at the slow corner misses by 0.066 ns
 on one endpoint and the ECO's slack goals are not met (*Functional ECO
 of the E_q choice on release 1.1*). `make signoff` and the committed
 views are still release 1.1's. Release 1.0 is commit e484b71, release
