@@ -14,6 +14,9 @@ SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_I
              SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(SYNTH_DIR) THREADS=$(THREADS) \
              gatesyn tools/synth.tcl
 
+# The ECO's logic cone, from the folder in CONE_DIR
+CONE_SYNTHESIZE = gatesyn tools/eco_cone.tcl
+
 # ---------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------
