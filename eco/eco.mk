@@ -73,12 +73,27 @@ $(ECO_PLAN): $(FLOW_DIR)/final.v scripts/eq_choice_nets.py
 	$(CHOICE_NETS) $< --plan $@ > $(ECO_FLOW_DIR)/reports/eq_choice_nets.log
 
 $(ECO_FLOW_DIR)/eco.sum: FORCE | $(ECO_START) $(ECO_PLAN) $(ECO_SYNTH_DIR)/$(TOP).v
-	@$(call stamp,$(ECO_START) $(ECO_SYNTH_DIR)/$(TOP).v scripts/eq_choice_nets.py $(ECO_SPEF:.spef=_slow.spef) $(ECO_SPEF:.spef=_fast.spef) $(ECO_PLAN) $(VIEWS) flow/setup.tcl flow/reports.tcl flow/eco_eq_choice.tcl $(SDC_FILES),$(ROUTER_VERSION) $(THREADS))
+	@$(call stamp,$(ECO_START) $(ECO_SYNTH_DIR)/$(TOP).v scripts/eq_choice_nets.py scripts/eco_cone.py tools/eco_cone.tcl $(ECO_SPEF:.spef=_slow.spef) $(ECO_SPEF:.spef=_fast.spef) $(ECO_PLAN) $(VIEWS) flow/setup.tcl flow/reports.tcl flow/eco_eq_choice.tcl $(SDC_FILES),$(ROUTER_VERSION) $(SYNTHESIS_VERSION) $(THREADS))
 
 $(ECO_FLOW_DIR)/9_eco.odb: $(ECO_FLOW_DIR)/eco.sum
 	@mkdir -p $(ECO_FLOW_DIR)/logs
-	START_DB=$(ECO_START) START_SPEF=$(ECO_SPEF) ECO_PLAN=$(ECO_PLAN) ECO_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v ECO_FLOW_DIR=$(ECO_FLOW_DIR) $(ROUTER) flow/eco_eq_choice.tcl \
+	START_DB=$(ECO_START) START_SPEF=$(ECO_SPEF) ECO_PLAN=$(ECO_PLAN) ECO_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v ECO_FLOW_DIR=$(ECO_FLOW_DIR) \
+	    CONE_SYNTHESIZE="$(CONE_SYNTHESIZE)" $(ROUTER) flow/eco_eq_choice.tcl \
 	    > $(ECO_FLOW_DIR)/logs/9_eco.log 2>&1 || { tail -25 $(ECO_FLOW_DIR)/logs/9_eco.log; exit 1; }
+
+# The stages ahead of the ECO are release 1.1's. Links to them, and to
+# the scan reports, stand beside the ECO layout, so that the checks that
+# read the stitched netlist or the scan order find them there.
+ECO_LINKED = $(foreach stage,1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_route,\
+                 $(wildcard $(addprefix $(FLOW_DIR)/$(stage).,odb def v spef sdc))) \
+             $(filter-out %/final_scan_enable.rpt,$(wildcard $(FLOW_DIR)/reports/scan_*.rpt $(FLOW_DIR)/reports/*_scan_enable.rpt))
+
+.PHONY: eco-links
+eco-links: $(ECO_FLOW_DIR)/final.odb
+	@for file in $(ECO_LINKED); do \
+	    ln -sfr $$file $(ECO_FLOW_DIR)/$${file#$(FLOW_DIR)/} || exit 1; \
+	done
+	@echo "$(words $(ECO_LINKED)) files of release 1.1's stages linked into $(ECO_FLOW_DIR)"
 
 # The flow's final stage and GDS, run in the ECO's folder
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/9_eco.odb

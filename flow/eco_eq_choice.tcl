@@ -9,6 +9,7 @@ source flow/setup.tcl
 source flow/reports.tcl
 
 set reports $flow_dir/reports
+file mkdir $reports
 set db      [ord::get_db]
 set block   [ord::get_db_block]
 
@@ -327,8 +328,10 @@ foreach name {eco_eq_sign_term eco_eq_sign_term_n} {
 # The repair after placement left the clear pins of the s_resp_tready
 # and m_sym_tvalid registers at the end of a chain of up to 14 buffers,
 # so that they reached their reset values later than in release 1.0.
-# Each register's clear pin is driven instead by a buffer of its own
-# from the first net after the test-mode multiplexer.
+# Each register's clear pin is driven instead by a buffer of its own,
+# fed by one small tap buffer on the net after the first buffer of the
+# reset tree. The test-mode multiplexer's own net is left alone, since
+# a load there slows the recovery paths of the whole tree.
 proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 
 proc through_buffers {net} {
@@ -340,7 +343,7 @@ proc through_buffers {net} {
 }
 
 set reset_root {}
-set reset_buffers {}
+set clears {}
 foreach port {s_resp_tready m_sym_tvalid} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "no port $port" }
@@ -349,25 +352,44 @@ foreach port {s_resp_tready m_sym_tvalid} {
         error "$port is not driven through buffers by a register with a clear pin"
     }
     set clear [$register findITerm RESET_B]
-    set old_net [$clear getNet]
-    set root [through_buffers $old_net]
+    set root [through_buffers [$clear getNet]]
     if {$reset_root eq ""} { set reset_root $root }
     if {$root ne $reset_root} { error "the clear pins of the output registers are on different reset nets" }
+    lappend clears $port $register $clear
+}
 
+set tap_net $reset_root
+set root_loads {}
+foreach iterm [$reset_root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend root_loads $iterm }
+}
+if {[llength $root_loads] == 1 && [is_buffer [[lindex $root_loads 0] getInst]]} {
+    set tap_net [[[[lindex $root_loads 0] getInst] findITerm X] getNet]
+}
+set tap [add_cell $block sg13g2_buf_2 eco_reset_tap]
+set tap_output [odb::dbNet_create $block eco_reset_tap_y]
+[$tap findITerm A] connect $tap_net
+[$tap findITerm X] connect $tap_output
+place_new $block $tap [centre_of [driver_of $tap_net]] $fill_masters
+touch $tap_net
+touch $tap_output
+
+set reset_buffers {}
+foreach {port register clear} $clears {
+    set old_net [$clear getNet]
     set net [odb::dbNet_create $block eco_reset_${port}_y]
     set buffer [add_cell $block sg13g2_buf_8 eco_reset_$port]
-    [$buffer findITerm A] connect $root
+    [$buffer findITerm A] connect $tap_output
     [$buffer findITerm X] connect $net
     $clear disconnect
     $clear connect $net
-    place_new $block $buffer [centre_of [driver_of $root]] $fill_masters
+    place_new $block $buffer [centre_of $tap] $fill_masters
     lappend reset_buffers $buffer
 
     touch $old_net
     touch $net
-    puts "$port: clear pin of [$register getName] moved from [$old_net getName] to [$net getName]"
+    puts "$port: clear pin of [$register getName] moved from [$old_net getName] to [$net getName], tap on [$tap_net getName]"
 }
-touch $reset_root
 
 # ---------------------------------------------------------------
 # Logic after the choice
@@ -385,10 +407,94 @@ exec python3 scripts/eq_choice_nets.py --liberty [lindex $::env(SLOW_LIBS) 0] $f
     --changed [lindex $roots 0] eco_eq_choice_0_y {*}[concat {*}[lmap mux $muxes {list --keep [$mux getName]_y}]] \
     > $reports/eq_choice_transplant.log
 
+# The copies keep the resynthesized netlist's structure, which put the
+# late nets of the sum seven gates ahead of round_amount. The copied
+# cone is synthesized again on its own, with each input's arrival and
+# each replaced net's required time from the start's routed timing, and
+# its cells take the place of the copies once they are proved equal to
+# them over every input combination. The nets that the edit added ahead
+# of the cone arrive one gate after the latest of their inputs.
+set cone_dir $flow_dir/cone
+file mkdir $cone_dir
+set start_arrival [dict create]
+set channel [open $reports/eq_choice_timing.txt r]
+while {[gets $channel line] >= 0} {
+    dict set start_arrival [string map {\\ {}} [lindex $line 0]] [lindex $line 1]
+}
+close $channel
+set added_arrivals {}
+foreach cell [concat [list $differs] [lmap name {eco_eq_sign_term eco_eq_sign_term_n} {$block findInst $name}] $muxes] {
+    if {$cell eq "NULL"} continue
+    set latest 0.0
+    set output {}
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} { set output [$net getName]; continue }
+        set latest [expr {max($latest, [dict get $start_arrival [string map {\\ {}} [$net getName]]])}]
+    }
+    dict set start_arrival $output [expr {$latest + 0.3}]
+    lappend added_arrivals --arrival $output [format %.3f [expr {$latest + 0.3}]]
+}
+
+# The cone goes beside the driver of its latest input, so that its
+# outputs, not the late nets inside it, drive the wires to the loads.
+# Each output's load is its pins and that wire, at 0.18 fF a micron.
+set cone_inputs {}
+set cone_outputs {}
+set channel [open $reports/eq_choice_transplant.rpt r]
+while {[gets $channel line] >= 0} {
+    switch -- [lindex $line 0] {
+        cell    { foreach pin [lrange $line 4 end] { lappend cone_inputs [lindex [split $pin =] 1] } }
+        replace { lappend cone_outputs [lindex $line 1] [lindex $line 2] }
+    }
+}
+close $channel
+set latest {}
+foreach name $cone_inputs {
+    if {![dict exists $start_arrival $name]} continue
+    if {$latest eq "" || [dict get $start_arrival $name] > [dict get $start_arrival $latest]} { set latest $name }
+}
+set cone_point [centre_of [driver_of [find_net $block $latest]]]
+puts "cone placed beside the driver of $latest, arriving at [dict get $start_arrival $latest] ns"
+
+# Start nets that arrive well ahead of the latest input reach the new
+# cells through a buffer of their own (below), one gate later
+set isolation_ns 0.6
+set latest_arrival [dict get $start_arrival $latest]
+foreach name [lsort -unique $cone_inputs] {
+    if {![dict exists $start_arrival $name] || [string match eco_* $name]} continue
+    set arrival [dict get $start_arrival $name]
+    if {$arrival <= $latest_arrival - $isolation_ns} {
+        lappend added_arrivals --arrival $name [format %.3f [expr {$arrival + 0.15}]]
+    }
+}
+
+set micron [$block getDbUnitsPerMicron]
+set output_loads {}
+foreach {old_name new_name} $cone_outputs {
+    set points {}
+    foreach iterm [[find_net $block $old_name] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend points [centre_of [$iterm getInst]] }
+    }
+    lassign [centroid $points] x y
+    set distance [expr {(abs($x - [lindex $cone_point 0]) + abs($y - [lindex $cone_point 1])) / double($micron)}]
+    lappend output_loads --output-load $new_name [format %.4f [expr {0.004 * [llength $points] + 0.00018 * $distance}]]
+}
+
+exec python3 scripts/eco_cone.py write $reports/eq_choice_transplant.rpt $reports/eq_choice_timing.txt \
+    --liberty [lindex $::env(SLOW_LIBS) 0] --verilog $cone_dir/cone.v --sdc $cone_dir/cone.sdc \
+    --margin 0.5 {*}$added_arrivals {*}$output_loads > $reports/eq_choice_cone.log
+set ::env(CONE_DIR) $cone_dir
+exec {*}$::env(CONE_SYNTHESIZE) >> $reports/eq_choice_cone.log 2>@1
+exec python3 scripts/eco_cone.py read $reports/eq_choice_transplant.rpt $cone_dir/cone_netlist.v \
+    --liberty [lindex $::env(SLOW_LIBS) 0] --start $flow_dir/9_eco_edit.v \
+    --out $reports/eq_choice_cone.rpt >> $reports/eq_choice_cone.log
+
 set copies {}
 set replacements {}
 set data_inputs {}
-set plan [open $reports/eq_choice_transplant.rpt r]
+set plan [open $reports/eq_choice_cone.rpt r]
 while {[gets $plan line] >= 0} {
     switch -- [lindex $line 0] {
         cell    { lappend copies [lrange $line 1 end] }
@@ -400,7 +506,7 @@ close $plan
 puts "copies [llength $copies], nets replaced [llength $replacements], flop inputs [llength $data_inputs]"
 
 proc net_for {block name} {
-    if {[string match eco_t_* $name]} {
+    if {[string match eco_c_* $name]} {
         set net [$block findNet ${name}_y]
         if {$net eq "NULL"} { set net [odb::dbNet_create $block ${name}_y] }
         return $net
@@ -431,7 +537,7 @@ foreach entry $replacements {
     set old [find_net $block $old_name]
     set new [net_for $block $new_name]
     set driver [driver_of $old]
-    dict lappend anchors $new_name [centre_of $driver]
+    dict lappend anchors $new_name $cone_point
     foreach iterm [$old getITerms] {
         if {[$iterm getInst] eq $driver} continue
         $iterm disconnect
@@ -456,6 +562,52 @@ foreach entry $data_inputs {
     $data connect [net_for $block $net_name]
 }
 
+# A start net that the new cells load twice or more, and that arrives
+# well ahead of the cone's latest input, feeds them through a buffer
+# beside its driver. The start's own paths then see one small input in
+# place of the new pins and their wires. The sign difference and the
+# choice multiplexers form the select of every path after the choice:
+# they stay on the nets they read, and the other new cells on those
+# nets go behind a buffer.
+set protected [concat [list $differs] $muxes]
+set isolated 0
+foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [driver_of $net]
+    if {[lsearch -exact $protected $driver] < 0 && [lsearch -exact $logic_added $driver] >= 0} continue
+    set new_loads {}
+    set select_path 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[lsearch -exact $protected $inst] >= 0} {
+            set select_path 1
+        } elseif {[lsearch -exact $logic_added $inst] >= 0} {
+            lappend new_loads $iterm
+        }
+    }
+    set key [string map {\\ {}} $name]
+    if {$select_path} {
+        if {[llength $new_loads] < 1} continue
+    } elseif {[string match eco_* $name] || [llength $new_loads] < 2 || ![dict exists $start_arrival $key]
+            || [dict get $start_arrival $key] > $latest_arrival - $isolation_ns} {
+        continue
+    }
+    set buffer [add_cell $block sg13g2_buf_2 eco_iso_$isolated]
+    set output [odb::dbNet_create $block eco_iso_${isolated}_y]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    place_new $block $buffer [centre_of $driver] $fill_masters
+    touch $output
+    puts "net $name: [llength $new_loads] new loads behind [$buffer getName]"
+    incr isolated
+}
+
 # Each copy goes near the cells that it connects. Their points are
 # first relaxed together, each to the mean of its neighbours, placed
 # and not, so that a chain of copies lies along its path, and a copy
@@ -473,7 +625,7 @@ proc neighbours {cell} {
 }
 
 set point [dict create]
-foreach cell $copy_cells { dict set point [$cell getName] [centroid $mux_points] }
+foreach cell $copy_cells { dict set point [$cell getName] $cone_point }
 for {set pass 0} {$pass < 30} {incr pass} {
     foreach cell $copy_cells {
         set points {}
