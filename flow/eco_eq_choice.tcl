@@ -221,10 +221,10 @@ proc place_new {block inst target fill_masters} {
 # ---------------------------------------------------------------
 
 # Where the signs of the sum and of E_u differ, the signed choice is
-# bound_any and the sign of E_u; elsewhere it is the unsigned one. Each
-# root of the choice gets a multiplexer on the sign difference, whose
+# bound_any and the sign of E_u; elsewhere it is the unsigned one. The
+# roots of the choice get multiplexers on the sign difference, whose
 # select comes from the earliest copies of the two signs, so that the
-# root's paths gain only the multiplexer's data arc.
+# roots' paths gain only the multiplexer's data arc.
 global_route -start_incremental
 
 # A new net is named after its driver with _y, since a netlist reader
@@ -242,12 +242,20 @@ proc add_cell {block master name} {
 foreach key {sum_sign exponent_sign} { touch $sign($key) }
 touch $any_net
 
+# The library has one size of XOR and XNOR, so the sign difference is
+# an XNOR beside the sum's sign and a strong inverter that drives the
+# selects.
+set equal_net [odb::dbNet_create $block eco_eq_sign_equal_y]
+set equal [add_cell $block sg13g2_xnor2_1 eco_eq_sign_equal]
+[$equal findITerm A] connect $sign(sum_sign)
+[$equal findITerm B] connect $sign(exponent_sign)
+[$equal findITerm Y] connect $equal_net
 set differs_net [odb::dbNet_create $block eco_eq_sign_differs_y]
-set differs [add_cell $block sg13g2_xor2_1 eco_eq_sign_differs]
-[$differs findITerm A] connect $sign(sum_sign)
-[$differs findITerm B] connect $sign(exponent_sign)
-[$differs findITerm X] connect $differs_net
+set differs [add_cell $block sg13g2_inv_4 eco_eq_sign_differs]
+[$differs findITerm A] connect $equal_net
+[$differs findITerm Y] connect $differs_net
 set differs_inverted [expr {$sign_inverted(sum_sign) ^ $sign_inverted(exponent_sign)}]
+touch $equal_net
 touch $differs_net
 
 # bound_any and the sign of E_u, in the polarity of each root
@@ -271,6 +279,15 @@ proc sign_term {block polarity} {
     return $net
 }
 
+# Each load of a root gets a multiplexer of its own, so that each data
+# arc drives one pin.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "[$inst getName] has no output"
+}
+
 set muxes {}
 set index 0
 foreach name $roots {
@@ -283,22 +300,22 @@ foreach name $roots {
     }
     set term [sign_term $block $root_inverted($name)]
 
-    set output [odb::dbNet_create $block eco_eq_choice_${index}_y]
-    set mux [add_cell $block sg13g2_mux2_2 eco_eq_choice_$index]
-    foreach iterm $loads {
+    set suffixes [lrange {"" _1 _2 _3 _4 _5 _6 _7} 0 [expr {[llength $loads] - 1}]]
+    foreach iterm $loads suffix $suffixes {
+        set output [odb::dbNet_create $block eco_eq_choice_${index}${suffix}_y]
+        set mux [add_cell $block sg13g2_mux2_2 eco_eq_choice_${index}${suffix}]
         $iterm disconnect
         $iterm connect $output
+        [$mux findITerm S] connect $differs_net
+        [$mux findITerm [expr {$differs_inverted ? "A1" : "A0"}]] connect $root
+        [$mux findITerm [expr {$differs_inverted ? "A0" : "A1"}]] connect $term
+        [$mux findITerm X] connect $output
+        place_new $block $mux [centre_of $driver] $fill_masters
+        lappend muxes $mux
+        touch $output
+        puts "choice net $name: [[$iterm getInst] getName] moved to [$output getName]"
     }
-    [$mux findITerm S] connect $differs_net
-    [$mux findITerm [expr {$differs_inverted ? "A1" : "A0"}]] connect $root
-    [$mux findITerm [expr {$differs_inverted ? "A0" : "A1"}]] connect $term
-    [$mux findITerm X] connect $output
-    place_new $block $mux [centre_of $driver] $fill_masters
-    lappend muxes $mux
-
     touch $root
-    touch $output
-    puts "choice net $name: [llength $loads] loads moved to [$output getName]"
     incr index
 }
 
@@ -315,7 +332,8 @@ proc centroid {points} {
 
 # The select's inputs are on the critical side; the terms are early
 set mux_points [lmap mux $muxes {centre_of $mux}]
-place_new $block $differs [centroid [concat [list [centre_of [driver_of $sign(sum_sign)]]] $mux_points]] $fill_masters
+place_new $block $equal [centre_of [driver_of $sign(sum_sign)]] $fill_masters
+place_new $block $differs [centroid [concat [list [centre_of $equal]] $mux_points]] $fill_masters
 foreach name {eco_eq_sign_term eco_eq_sign_term_n} {
     set cell [$block findInst $name]
     if {$cell ne "NULL"} { place_new $block $cell [centroid $mux_points] $fill_masters }
@@ -417,13 +435,45 @@ exec python3 scripts/eq_choice_nets.py --liberty [lindex $::env(SLOW_LIBS) 0] $f
 set cone_dir $flow_dir/cone
 file mkdir $cone_dir
 set start_arrival [dict create]
+set start_slack [dict create]
 set channel [open $reports/eq_choice_timing.txt r]
 while {[gets $channel line] >= 0} {
-    dict set start_arrival [string map {\\ {}} [lindex $line 0]] [lindex $line 1]
+    set key [string map {\\ {}} [lindex $line 0]]
+    dict set start_arrival $key [lindex $line 1]
+    dict set start_slack $key [lindex $line 2]
 }
 close $channel
+
+# Nets after the choice arrive later by the multiplexer's data arc
+set choice_delay 0.25
+set after_choice [dict create]
+set queue [lmap mux $muxes {output_net $mux}]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $logic_added $inst] >= 0 || [$inst isBlock]
+                || [regexp {dfr|dll|dlh|slgcp} $master]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set key [string map {\\ {}} [[$output getNet] getName]]
+            if {[dict exists $after_choice $key]} continue
+            dict set after_choice $key 1
+            lappend queue [$output getNet]
+        }
+    }
+}
+dict for {key _} $after_choice {
+    if {[dict exists $start_arrival $key]} {
+        dict set start_arrival $key [expr {[dict get $start_arrival $key] + $choice_delay}]
+    }
+}
+puts "nets after the choice: [dict size $after_choice]"
+
 set added_arrivals {}
-foreach cell [concat [list $differs] [lmap name {eco_eq_sign_term eco_eq_sign_term_n} {$block findInst $name}] $muxes] {
+foreach cell [concat [list $equal $differs] [lmap name {eco_eq_sign_term eco_eq_sign_term_n} {$block findInst $name}] $muxes] {
     if {$cell eq "NULL"} continue
     set latest 0.0
     set output {}
@@ -433,8 +483,9 @@ foreach cell [concat [list $differs] [lmap name {eco_eq_sign_term eco_eq_sign_te
         if {[$iterm isOutputSignal]} { set output [$net getName]; continue }
         set latest [expr {max($latest, [dict get $start_arrival [string map {\\ {}} [$net getName]]])}]
     }
-    dict set start_arrival $output [expr {$latest + 0.3}]
-    lappend added_arrivals --arrival $output [format %.3f [expr {$latest + 0.3}]]
+    set step [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? 0.1 : 0.3}]
+    dict set start_arrival $output [expr {$latest + $step}]
+    lappend added_arrivals --arrival $output [format %.3f [expr {$latest + $step}]]
 }
 
 # The cone goes beside the driver of its latest input, so that its
@@ -450,6 +501,7 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+set cone_inputs [lsort -unique $cone_inputs]
 set latest {}
 foreach name $cone_inputs {
     if {![dict exists $start_arrival $name]} continue
@@ -458,16 +510,23 @@ foreach name $cone_inputs {
 set cone_point [centre_of [driver_of [find_net $block $latest]]]
 puts "cone placed beside the driver of $latest, arriving at [dict get $start_arrival $latest] ns"
 
-# Start nets that arrive well ahead of the latest input reach the new
-# cells through a buffer of their own (below), one gate later
+# Start nets on paths with less than 1 ns of slack, that arrive well
+# ahead of the latest input, reach the new cells through a buffer of
+# their own (below), one gate later
 set isolation_ns 0.6
+set isolation_slack_ns 1.0
 set latest_arrival [dict get $start_arrival $latest]
-foreach name [lsort -unique $cone_inputs] {
+proc isolated_input {name} {
+    global start_arrival start_slack latest_arrival isolation_ns isolation_slack_ns
+    return [expr {[dict exists $start_arrival $name] && [dict exists $start_slack $name]
+                  && [dict get $start_arrival $name] <= $latest_arrival - $isolation_ns
+                  && [dict get $start_slack $name] < $isolation_slack_ns}]
+}
+foreach name $cone_inputs {
     if {![dict exists $start_arrival $name] || [string match eco_* $name]} continue
     set arrival [dict get $start_arrival $name]
-    if {$arrival <= $latest_arrival - $isolation_ns} {
-        lappend added_arrivals --arrival $name [format %.3f [expr {$arrival + 0.15}]]
-    }
+    if {[isolated_input $name]} { set arrival [expr {$arrival + 0.15}] }
+    lappend added_arrivals --arrival $name [format %.3f $arrival]
 }
 
 set micron [$block getDbUnitsPerMicron]
@@ -514,8 +573,9 @@ proc net_for {block name} {
     return [find_net $block $name]
 }
 
-# Copies take the next drive strength where the library has one, since
-# they join paths that were sized for the unsigned compare's logic
+# The cone's cells take the next drive strength where the library has
+# one, since they join paths that were sized for the unsigned compare's
+# logic
 set copy_cells {}
 foreach entry $copies {
     set pins [lassign $entry name master]
@@ -562,14 +622,14 @@ foreach entry $data_inputs {
     $data connect [net_for $block $net_name]
 }
 
-# A start net that the new cells load twice or more, and that arrives
-# well ahead of the cone's latest input, feeds them through a buffer
-# beside its driver. The start's own paths then see one small input in
-# place of the new pins and their wires. The sign difference and the
-# choice multiplexers form the select of every path after the choice:
-# they stay on the nets they read, and the other new cells on those
-# nets go behind a buffer.
-set protected [concat [list $differs] $muxes]
+# A start net that the new cells load twice or more, on a path with
+# less than 1 ns of slack and well ahead of the cone's latest input,
+# feeds them through a buffer beside its driver. The start's own paths
+# then see one small input in place of the new pins and their wires.
+# The sign difference and the choice multiplexers form the select of
+# every path after the choice: they stay on the nets they read, and the
+# other new cells on those nets go behind a buffer.
+set protected [concat [list $equal $differs] $muxes]
 set isolated 0
 foreach name [lsort [dict keys $touched]] {
     set net [dict get $touched $name]
@@ -590,21 +650,33 @@ foreach name [lsort [dict keys $touched]] {
     set key [string map {\\ {}} $name]
     if {$select_path} {
         if {[llength $new_loads] < 1} continue
-    } elseif {[string match eco_* $name] || [llength $new_loads] < 2 || ![dict exists $start_arrival $key]
-            || [dict get $start_arrival $key] > $latest_arrival - $isolation_ns} {
+    } elseif {[string match eco_* $name] || [llength $new_loads] < 2 || ![isolated_input $key]} {
         continue
     }
-    set buffer [add_cell $block sg13g2_buf_2 eco_iso_$isolated]
+    # Behind a start inverter the tap is an inverter on that inverter's
+    # input, so that the start inverter, often a weak one on the path,
+    # keeps its own load
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]] && [lsearch -exact $logic_added $driver] < 0} {
+        set buffer [add_cell $block sg13g2_inv_2 eco_iso_$isolated]
+        set tap [[$driver findITerm A] getNet]
+        touch $tap
+    } else {
+        set buffer [add_cell $block sg13g2_buf_2 eco_iso_$isolated]
+        set tap $net
+    }
     set output [odb::dbNet_create $block eco_iso_${isolated}_y]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $tap
+    foreach pin {X Y} {
+        set iterm [$buffer findITerm $pin]
+        if {$iterm ne "NULL"} { $iterm connect $output }
+    }
     foreach iterm $new_loads {
         $iterm disconnect
         $iterm connect $output
     }
     place_new $block $buffer [centre_of $driver] $fill_masters
     touch $output
-    puts "net $name: [llength $new_loads] new loads behind [$buffer getName]"
+    puts "net $name: [llength $new_loads] new loads behind [$buffer getName] on [$tap getName]"
     incr isolated
 }
 

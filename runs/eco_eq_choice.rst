@@ -46,9 +46,11 @@ placement ECO was needed anyway.
 
 The choice is corrected where it is formed. Where the signs of the sum
 and of E_u differ, the signed choice is bound_any and the sign of E_u,
-and elsewhere it equals the unsigned one. Each of the two nets that form
-the choice gets a 2:1 multiplexer on the sign difference, fed from the
-earliest copies of the two signs (5 cells).
+and elsewhere it equals the unsigned one. Each load of the two nets that
+form the choice gets a 2:1 multiplexer of its own on the sign
+difference, four in all. The sign difference is an XNOR of the earliest
+copies of the two signs and an inv_4 that drives the selects, and two
+gates form bound_any and the sign of E_u in either polarity (8 cells).
 
 This alone was not enough. Comparing every flop input of the edited
 netlist with the resynthesized patched RTL from shared random states
@@ -71,16 +73,45 @@ resynthesized netlist (files.synth of the ECO configuration):
   logic ahead of the new multiplexers is not edited.
 - A net that lies after a replaced net no longer carries its start
   function, so no copy starts from one.
-- Copies take the next drive strength where the library has one, and a
-  copied NAND3B is split into a NOR2B and a NAND2 so that its late input
-  passes one gate.
 - Before the plan is written, the patch is simulated as cells on 16,384
   states that the search did not use, a third of them uniform, a third
   with mostly 0 and a third with mostly 1 register bits, and the plan is
   refused if any flop differs.
 
+The copied cells keep the resynthesized netlist's structure, which puts
+the late nets of the sum up to seven gates ahead of round_amount. The
+copied cone (24 inputs, 6 outputs, 33 cells) is therefore synthesized
+again on its own (scripts/eco_cone.py). Each input arrives when its net
+arrives in the start's routed timing, 0.25 ns later where the net lies
+after the choice's multiplexers, and each output is due 0.5 ns before
+the net it replaces was due, with its pins and the wire from the cone
+to them as load. Synthesis for speed gives a cone in which the latest
+inputs pass two or three gates. Before its cells replace the
+copies, the synthesized cone is compared with the copies over all
+2^24 input combinations, and the stage stops on any difference. The
+comparison was seen to fail on a copy of the cone netlist with one NAND2
+changed to a NOR2 (``CONE FAIL: 5 outputs differ from the copies``).
+
+Placement and loading follow from the timing:
+
+- The cone goes beside the driver of its latest input, so that its
+  outputs, and not the late nets inside it, drive the wires to the
+  loads.
+- A start net that the new cells load twice or more, on a path with
+  less than 1 ns of slack and at least 0.6 ns ahead of the cone's latest
+  input, feeds them through an sg13g2_buf_2 beside its driver, or an
+  sg13g2_inv_2 on the input of the start inverter that drives it.
+  Without it, the sum's sign bit (an xnor2_1) drove four new pins over
+  long wires, with a slew of 0.55 ns.
+- The sign difference and the choice multiplexers stay on the nets
+  they read, and every other new cell on those nets goes behind such a
+  buffer, since they form the select of every path after the choice.
+- The cone's cells take the next drive strength where the library has
+  one.
+
 The old drivers of the six replaced nets stay in place with their
-outputs open. The search and its checks are sampling, not proof. An
+outputs open. The search and the transplant's own check are sampling,
+not proof, and the cone's comparison covers the cone alone. An
 earlier version that allowed copies to start after a replaced net and
 sampled uniform states only passed its own simulation, and was then
 refused by sign-off's equivalence check on round_amount[1:5] and by the
@@ -93,8 +124,12 @@ section 7 is the check that counts.
 The stage traces s_resp_tready and m_sym_tvalid back through buffers to
 their registers, and those registers' clear pins back through the reset
 buffer chain to the first net after the test-mode multiplexer. Each
-clear pin then gets its own sg13g2_buf_8 on that net, placed beside the
-multiplexer. ``make eco-reset-assertion`` times the result:
+clear pin then gets its own sg13g2_buf_8, and both buffers hang on one
+sg13g2_buf_2 on the net after the first buffer of the reset tree. The
+first version put the two sg13g2_buf_8 on the multiplexer's own net,
+whose load rose from 8.4 to 29.9 fF, and every recovery path of the core
+reset lost 0.094 ns. That was the worst setup path of the shift mode
+(1.877 ns against release 1.1's 1.970 ns). ``make eco-reset-assertion`` times the result:
 
 ::
 
@@ -219,9 +254,52 @@ following flow figures at the slow corner:
    start cell and net held: it saw -0.488 ns on estimated wires, and its
    resized cells failed the site check when placed again. Dropped.
 
-7. The netlist corrected as in section 3: -0.137 ns. A stronger pull
-   of the copies towards the nets they replace gave -0.131 ns and was
-   not kept.
+7. The netlist corrected as in section 3, with the copies as cells:
+   -0.137 ns. A stronger pull of the copies towards the nets they
+   replace gave -0.131 ns and was not kept.
+8. The copied cone synthesized again with the start's arrivals and
+   required times (section 3), placed as the copies were: +0.000 ns
+   with the copies one size up, +0.135 ns at the sizes of synthesis.
+   The late net of the sum now passed two gates, but the first of them
+   drove a wire of 90 um from the middle of the path.
+9. The cone beside the driver of its latest input, with each output's
+   wire given to synthesis as load: round_amount[5] rose to +0.443 ns,
+   but sigma_amount fell to +0.038 ns. The cone's far cells loaded the
+   sum's sign bit and four other start nets over long wires.
+10. Buffers between those start nets and the new cells: +0.251 ns. The
+    sign bit's buffer now delayed the select of both multiplexers.
+11. The sign difference and the multiplexers kept on the nets they read,
+    and the cone's loads on those nets behind a buffer: +0.426 ns, and
+    +0.514 ns in sign-off's timing, 12 ps short of the goal.
+12. Each multiplexer as two levels of NAND, with the buffer threshold
+    raised to three loads to stay within 60 cells: +0.349 ns, since the
+    sign difference (an xor2_1, the library's only size) then drove five
+    pins. Dropped.
+13. The multiplexers placed at the centroid of their driver and loads:
+    +0.328 ns. Dropped.
+14. The root's least-slack load on a multiplexer of its own, beside that
+    load or beside the driver: +0.294 and +0.366 ns. The select, from
+    the xor2_1, had become the late input. Dropped.
+15. The sign difference as an XNOR beside the sum's sign bit and an
+    inv_4 that drives the selects, the cone's inputs after the choice
+    given 0.25 ns more arrival, and buffers only on start nets with less
+    than 1 ns of slack: +0.430 ns.
+16. One multiplexer a load of each root: +0.436 ns, and +0.525 ns in
+    sign-off's timing, 1.4 ps short of the goal. The data arc of the
+    multiplexer (0.25 ns) is most of what the ECO adds to the worst path.
+17. The choice folded into one a22oi a load, on the root's NAND2 inputs
+    (the later one direct): +0.290 ns, since the XNOR then drove four
+    pins. Dropped.
+18. The buffer between a start net and the cone's loads taken, where an
+    inverter drives that net, as an inverter on the inverter's input.
+    The start's inv_1 on the worst path then keeps its own load: +0.449
+    ns. This is the stage as it stands.
+
+Attempts 8 to 14 and 17 ran in folders of their own on 4 threads
+(make's ECO stage and final stage, copied into a scratch makefile), the
+others through make on 8 threads. Two router sessions started within
+three seconds of each other twice ended in a bus error while reading the
+constraints; they were started again apart.
 
 The setup goals and the slack limit at the slow corner are not met by
 the ECO. The cause is the depth of the resynthesized logic from the sum

@@ -48,3 +48,15 @@ closure/drc-1.1,sign-off,not run,not run,not run,16,0,2517598,signoff run --only
 eco_eq_choice/xor-roots,eco,-0.089,not run,0.098,not run,0,not run,flow final report; XOR at the two choice nets only; 12 flops still differ from the patched RTL
 eco_eq_choice/transplant-first,eco,-0.081,not run,0.098,not run,0,not run,flow final report; sign-off setup +0.004; refused by sign-off equiv on round_amount[1:5] and gatesim
 eco_eq_choice/final,eco,-0.066,-0.066,0.099,not run,0,2518070,sign-off full run of signoff/cgjd_eco.toml on the working tree of b27231f; 40 cells added; equiv rtl frozen gatesim power ir lvs pass; flow report -0.137
+eco_eq_choice/cone-copies-up,eco,0.000,not run,0.098,not run,0,not run,flow final report on 4 threads; copied cone synthesized again with start arrivals; cells one size up; placed as the copies
+eco_eq_choice/cone,eco,0.135,not run,0.098,not run,0,not run,flow final report on 4 threads; synthesized cone at its own sizes; placed as the copies
+eco_eq_choice/cone-at-late-input,eco,0.038,not run,0.098,not run,0,not run,flow final report on 4 threads; cone beside its latest input's driver with wire loads; round_amount[5] +0.443
+eco_eq_choice/isolation,eco,0.251,not run,0.098,not run,0,not run,flow final report on 4 threads; start nets with two or more new loads behind a buffer
+eco_eq_choice/select-kept,eco,0.426,not run,0.098,not run,0,not run,flow final report on 4 threads; sign difference and multiplexers kept on their nets; 57 cells added
+eco_eq_choice/nand-choice,eco,0.349,not run,0.098,not run,0,not run,flow final report on 4 threads; choice as two NAND levels; dropped
+eco_eq_choice/mux-at-centroid,eco,0.328,not run,0.098,not run,0,not run,flow final report on 4 threads; multiplexers at the centroid of driver and loads; dropped
+eco_eq_choice/least-slack-load-mux,eco,0.366,not run,0.098,not run,0,not run,flow final report on 4 threads; least-slack load on its own multiplexer beside the driver (0.294 beside the load); dropped
+eco_eq_choice/xnor-select,eco,0.430,not run,0.098,not run,0,not run,flow final report on 8 threads; sign difference as XNOR and inv_4; cone arrivals after the choice +0.25 ns; buffers only below 1 ns of slack
+eco_eq_choice/mux-per-load,eco,0.436,0.525,0.098,not run,0,not run,flow final report on 8 threads; one multiplexer a load; sign-off setup 0.52474 (goal 0.5261)
+eco_eq_choice/folded-aoi,eco,0.290,not run,0.098,not run,0,not run,flow final report on 4 threads; choice folded into a22oi on the NAND2 root; dropped
+eco_eq_choice/inverter-tap,eco,0.449,0.538,0.098,not run,0,not run,flow final report on 8 threads; isolation tap on the input of a start inverter; sign-off setup 0.53801 with every slack goal met; 58 cells added; 121 nets rerouted
