@@ -309,17 +309,16 @@ also committed in ``views/``.
 6.1 Release 1.2
 ---------------
 
-Release 1.2 is built as an ECO on release 1.1's routed layout (*Functional
-ECO of the E_q choice on release 1.1*) and is not yet declared, so the
-committed views are still release 1.1's. Its changes at the ports are
-the following.
+Release 1.2 is an ECO on release 1.1's routed layout (*Functional ECO of
+the E_q choice on release 1.1*), and the committed views are its own.
+Its changes at the ports are the following.
 
 - Symbols. The twelve runs of the bench give the same port traces as
   release 1.1. Inputs whose E_q candidates differ in sign, such as the
   weak chips of the cell_edge case, give corrected symbols, up to 8,192
   LSB different from release 1.1's.
 - Reset assertion. s_resp_tready and m_sym_tvalid reach their reset
-  values 3.503 and 2.748 ns after the falling edge of rst_core_n at the
+  values 3.729 and 2.955 ns after the falling edge of rst_core_n at the
   slow corner, against 6.366 and 4.886 ns in release 1.1. Every bounded
   output then falls within 4.0 ns. The bound of *Interface*, section 7,
   stays 7.0 ns, which holds for both releases.
@@ -342,7 +341,8 @@ estimates. The chip's own checks must cover those that concern it.
   reaches s_resp_tready 3.283 ns after its assertion in a run with
   typical delays, so that output is unknown at the first clk_core edge
   of a reset from power-up, 2.759 ns after assertion (*Reset assertion,
-  release 1.1*, section 2).
+  release 1.1*, section 2). That run was not repeated on release 1.2's
+  layout, whose static timing gives 3.729 ns at the slow corner.
 - The IR analysis is static. Dynamic drop and the current density of the
   taps and of the chip's vias onto them were not analysed.
 - The sign-off record lists more items (*Closure and release*,

@@ -718,8 +718,8 @@ change an output, so they are listed and not killed.
   Nothing reads the difference between OUTPUT_PASS and DRAIN in the
   715 cycles between. The gate checks do not see it either.
 
-4.1 Defect of the E_q choice
-----------------------------
+4.1 Fixed defect of the E_q choice
+----------------------------------
 
 The choice of E_q in the sequencer of releases 1.0 and 1.1 compares E_u
 with E_out unsigned (the compare of bound_base plus the length against
@@ -732,9 +732,10 @@ The case cell_edge (*Failing case of the E_q choice*) reaches the defect
 with inputs that the model's *Interface* checks accept: chips 30 dB
 weaker than the masks case give E_u < 0 <= E_out in used iterations of
 fields 0 and 1, and a directed field 2 gives the other order. Release
-1.1's RTL misses 12 of its 396 symbols. Release 1.2 corrects the compare
-by a patch on a copy of the RTL, and the copy passes the case
-bit-exactly and the twelve runs with the same cycles and port traces.
+1.1's RTL misses 12 of its 396 symbols. The defect is fixed in release
+1.2, which corrects the compare by a patch on a copy of the RTL. The
+copy passes the case bit-exactly and the twelve runs with the same
+cycles and port traces.
 The case is not one of the twelve locked runs. It enters the copy
 through its own patch and runs on every landing (``make eco-case``),
 together with the same case on release 1.1's RTL, which must fail

@@ -129,97 +129,99 @@ sg13g2_buf_2 on the net after the first buffer of the reset tree. The
 first version put the two sg13g2_buf_8 on the multiplexer's own net,
 whose load rose from 8.4 to 29.9 fF, and every recovery path of the core
 reset lost 0.094 ns. That was the worst setup path of the shift mode
-(1.877 ns against release 1.1's 1.970 ns). ``make eco-reset-assertion`` times the result:
+(1.877 ns against release 1.1's 1.970 ns). ``make eco-reset-assertion``
+times the result:
 
 ::
 
-   PASS  s_resp_tready  from rst_core_n: slow max 3.503 ns, fast min 1.242 ns, bound 4.0 ns
-   PASS  m_sym_tvalid   from rst_core_n: slow max 2.748 ns, fast min 1.043 ns, bound 4.0 ns
-   PASS  status_busy    from rst_core_n: slow max 3.643 ns, fast min 1.311 ns, bound 4.0 ns
+   PASS  s_resp_tready  from rst_core_n: slow max 3.729 ns, fast min 1.328 ns, bound 4.0 ns
+   PASS  m_sym_tvalid   from rst_core_n: slow max 2.955 ns, fast min 1.115 ns, bound 4.0 ns
+   PASS  status_busy    from rst_core_n: slow max 3.538 ns, fast min 1.273 ns, bound 4.0 ns
    FAIL  s_resp_tready  from rst_core_n: slow max 6.366 ns, fast min 2.244 ns, bound 4.0 ns
    FAIL  m_sym_tvalid   from rst_core_n: slow max 4.886 ns, fast min 1.751 ns, bound 4.0 ns
    release 1.1's layout misses 4.0 ns, the ECO's layout meets it
 
 The first three lines are the ECO layout, the two FAIL lines release
-1.1's. s_resp_tready falls 2.863 ns sooner and m_sym_tvalid 2.138 ns
+1.1's. s_resp_tready falls 2.637 ns sooner and m_sym_tvalid 1.931 ns
 sooner than in release 1.1, and both sooner than in release 1.0 (5.438
-and 4.072 ns). status_busy and status_error are 0.095 ns later, from the
-two new loads on the multiplexer's net. The removal check of the two
-registers at the fast corner keeps 0.27 ns (the worst removal slack of
-the block is 0.28 ns). The testbench's first reset check with routed
-typical delays was not rerun on the ECO layout.
+and 4.072 ns). The other bounded outputs keep their release 1.1 times
+within 10 ps. The testbench's first reset check with routed typical
+delays was not rerun on the ECO layout.
 
 5 Before and after
 ==================
 
-The ECO stage reports the following (make eco-layout, working tree on
-top of 2810eae):
+The ECO stage reports the following (``make eco-gds`` on 8 threads,
+working tree of commit a884054):
 
 ======================================  =========
 Figure                                  ECO
 ======================================  =========
-logic cells added                       40
+logic cells added                       58
 start cells moved, resized or removed   0
-fillers removed                         48
-fillers added                           25
-nets routed again                       70
+fillers removed                         71
+fillers added                           33
+nets routed again                       88
 detailed-route violations               0
 ======================================  =========
 
-The 40 logic cells are 5 for the choice, 2 reset buffers, and 33 copies
-of resynthesized cells. The routed timing of the flow's final stage, in
-ns, before and after:
+The 58 logic cells are 8 for the choice (XNOR, inverter, four
+multiplexers and the two term gates), 3 reset buffers, 6 buffers and
+inverters between start nets and the cone, and the 41 cells of the
+synthesized cone. Sign-off counts 121 nets routed again, since it also
+counts the nets whose routes the incremental router moved. The routed
+timing of the flow's final stage, in ns, before and after:
 
 =====================  ===========  =====
 Flow report            Release 1.1  ECO
 =====================  ===========  =====
-setup, slow            +0.469       -0.137
+setup, slow            +0.469       +0.449
 hold, slow             +0.309       +0.309
-setup, fast            +2.627       +2.627
+setup, fast            +2.627       +2.628
 hold, fast             +0.098       +0.098
 =====================  ===========  =====
 
 Sign-off's own timing of both layouts (``signoff run`` of release 1.1's
-configuration with ``--only slack``, and the full run of the ECO
-configuration, both on this machine) gives the following worst slacks,
-in ns, with the ECO's goal of release 1.1 less 20 ps.
+configuration with ``--only slack``, and of the ECO configuration with
+``--only slack,frozen,electrical``, both on this machine) gives the
+following worst slacks, in ns, with the ECO's goal of release 1.1 less
+20 ps.
 
 =======  ===========  ======  ========  ========  ======  ========
 Mode     Corner       Setup             Goal      Hold
 -------  -----------  ----------------  --------  ----------------
 \        \            1.1     ECO       \         1.1     ECO
 =======  ===========  ======  ========  ========  ======  ========
-func     slow         0.546   -0.066    0.526     0.304   0.304
-func     typical      1.895   1.895     1.875     0.182   0.182
+func     slow         0.546   0.538     0.526     0.304   0.304
+func     typical      1.895   1.892     1.875     0.182   0.182
 func     fast         2.635   2.635     2.615     0.099   0.099
-shift    slow         1.970   1.877     1.950     0.304   0.305
-shift    typical      4.089   4.026     4.069     0.182   0.182
-shift    fast         5.302   5.262     5.282     0.099   0.099
+shift    slow         1.970   1.983     1.950     0.304   0.304
+shift    typical      4.089   4.096     4.069     0.182   0.182
+shift    fast         5.302   5.306     5.282     0.099   0.099
 =======  ===========  ======  ========  ========  ======  ========
 
-Hold is unchanged in every mode and corner. Setup misses its goal in
-func at the slow corner and in every shift corner, where the new logic
-sits on a path timed against the 40 ns shift clock with 1.877 ns to
-spare.
+Every goal is met. Hold is unchanged in every mode and corner. The shift
+mode's worst path is the recovery of the core reset, which gains 13 ps
+over release 1.1, since the test-mode multiplexer's net lost two loads
+of the repair to the reset tap.
 
-The worst path runs from bound_total_less through the sum and the
-resynthesized logic of round_amount[5]:
+The worst path of the func mode runs from bound_total_less through the
+sum and a choice multiplexer to sigma_amount[2], whose data arc is most
+of what the ECO adds:
 
 ::
 
-   5  0.030  0.173  0.209  7.085 v u_sequencer._14457_/Y (sg13g2_a21oi_2)
-   1  0.014  0.261  0.307  7.392 ^ eco_t_14/Y (sg13g2_o21ai_1)
-   1  0.016  0.259  0.363  7.756 ^ eco_t_13/X (sg13g2_xor2_1)
+   1  0.006  0.047  0.066  6.162 ^ u_sequencer._14469_/Y (sg13g2_nand2b_2)
+   3  0.015  0.096  0.107  6.268 v u_sequencer._14498_/Y (sg13g2_nand2_2)
+   2  0.018  0.093  0.277  6.546 v eco_eq_choice_1_2/X (sg13g2_mux2_2)
+   1  0.007  0.066  0.091  6.637 ^ remap81833/Y (sg13g2_inv_1)
    ...
-   1  0.017  0.197  0.237  8.716 v eco_t_21/Y (sg13g2_o21ai_1)
-   1  0.149  0.241  0.314  9.297 v rebuffer75208/Y (sg13g2_inv_4)
-                                    -0.137   slack (VIOLATED)
+                                     0.449   slack (MET)
 
 The picture (``make eco-picture``) shows the placement around the change
-with the wires hidden: the new logic cells in green, the two reset
-buffers in yellow at the lower left beside the test-mode multiplexer.
-Two copies that drive the enables of round_amount and sigma_amount lie
-outside the window, near the logic they read (at x = 855 and 1,297 um).
+with the wires hidden: the new logic cells in green, the three reset
+buffers in yellow at the lower left beside the first buffers of the
+reset tree.
 
 .. image:: eco_eq_choice.png
 

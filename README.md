@@ -26,21 +26,20 @@ tracks of overflow, which detailed routing clears. Release 1.0 stays
 signed off at commit e484b71, and `make signoff` at that commit rebuilds
 it.
 
-**Release 1.2 is built but not signed off.** It corrects the E_q choice
-to the signed maximum of *Arithmetic* 4.3 as a patch on a copy of the
-RTL (eco/), and as a placement ECO on release 1.1's routed database
-(`make eco-layout eco-final eco-gds`): 40 new cells in filler sites, no
-start cell moved, 70 nets routed again, and buffers of their own for the
-clear pins of s_resp_tready and m_sym_tvalid, whose reset assertion the
-power-recovery layout had lengthened. Its sign-off configuration,
-signoff/cgjd_eco.toml, proves the ECO netlist equal to the resynthesized
-patched RTL, and its full run on the working tree of commit b27231f
-passed equivalence, the RTL check, frozen placement, gate-level runs,
-power, IR drop and LVS (its DRC was stopped unfinished), but setup at the slow corner misses by 0.066 ns
-on one endpoint and the ECO's slack goals are not met (*Functional ECO
-of the E_q choice on release 1.1*). `make signoff` and the committed
-views are still release 1.1's. Release 1.0 is commit e484b71, release
-1.1 commit fc98fc5.
+**Release 1.2 is built and its release run is pending.** It corrects
+the E_q choice to the signed maximum of *Arithmetic* 4.3 as a patch on a
+copy of the RTL (eco/), and as a placement ECO on release 1.1's routed
+database (`make eco-gds`): 58 new cells in filler sites, no start cell
+moved, and buffers of their own for the clear pins of s_resp_tready and
+m_sym_tvalid, whose reset assertion the power-recovery layout had
+lengthened. The ECO's logic cone is synthesized again with the start's
+routed arrivals and proved equal to the copied cells over every input
+combination. Its sign-off configuration, signoff/cgjd_eco.toml, meets
+every slack goal within 20 ps of release 1.1 (setup +0.538 ns at the
+slow corner, commit a884054), and `make signoff` now rebuilds release
+1.1, applies the ECO and runs that configuration and every own check on
+the ECO layout (*Functional ECO of the E_q choice on release 1.1*).
+Release 1.0 is commit e484b71, release 1.1 commit fc98fc5.
 
 ## Targets and measured results
 
@@ -111,8 +110,7 @@ Open:
 - The choice of E_q compares unsigned where *Arithmetic* asks for a
   signed maximum, in releases 1.0 and 1.1. The cell_edge case, within
   *Interface*, makes release 1.1 miss 12 of 396 symbols (*Verification*,
-  section 4.1). Release 1.2's ECO corrects it but misses setup by 0.066
-  ns at the slow corner, with its slack goals (signoff/pending).
+  section 4.1). Release 1.2's ECO corrects it.
 - Idle power rose from 3.81 to 4.67 mW with the 83 added clock gates,
   so the quarter load stands at 38.1% of full load against its 40%
   limit, and the IR drop with glitches leaves 0.12 mV of its 24 mV.
@@ -120,7 +118,7 @@ Open:
   slow corner in release 1.1 (5.438 ns in release 1.0), within the
   7.0 ns bound that *Interface* section 7 now states, and after the first
   clk_core edge in the runs with typical delays (*Reset assertion,
-  release 1.1*). Release 1.2's ECO brings it to 3.503 ns; the runs with
+  release 1.1*). Release 1.2's ECO brings it to 3.729 ns; the runs with
   delays were not repeated on that layout.
 - The testbench runs take about 60 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
@@ -156,10 +154,11 @@ empty HOME it passed in 19 minutes 56 seconds on 8 threads (commit
 1353079, with the release 1.2 copy's checks), port traces 12 of 12 equal
 to release 1.0's.
 
-`make signoff` rebuilds synthesis to GDS with the ECO stage and the
-hand-off views from a clean checkout, runs `signoff run
-signoff/cgjd.toml` whole and every own check on the final layout, and
-ends with one line an item (`SIGNOFF_FLAGS=--release` for a release).
+`make signoff` rebuilds release 1.1 from synthesis to GDS, applies
+release 1.2's ECO to its final database, builds the hand-off views of
+the ECO layout, runs `signoff run signoff/cgjd_eco.toml` whole and
+every own check on the ECO layout, and ends with one line an item
+(`SIGNOFF_FLAGS=--release` for a release).
 Other targets: `make bench`, `make sim`, `make model`, `make cases`,
 `make synth`, `make gds`, `make handoff`, `make power-reports`,
 `make power-delays`, `make ir-drop`, `make port-trace`,
@@ -172,13 +171,14 @@ checks run in `make bench`, and `make gate-checks-bad` and
 `make gate-checks-datapath-bad` show them refusing faulty RTL. Release
 1.2's targets are `make eco-source`, `eco-synth`, `eco-case`,
 `eco-case-release`, `eco-bench`, `eco-port-trace`, `eco-layout`,
-`eco-final`, `eco-gds`, `eco-compare`, `eco-equiv`,
+`eco-final`, `eco-gds`, `eco-links`, `eco-compare`, `eco-equiv`,
 `eco-reset-assertion` and `eco-picture`. Pass the same
 `THREADS` to every layout target, since the thread count is part of each
 stage's inputs.
 
 The project needs the installed `signoff` command, which is its sign-off
-and is named in `signoff/cgjd.toml`; only SIGNOFF PASS signs the block
+and is named in `signoff/cgjd_eco.toml` (release 1.2) and
+`signoff/cgjd.toml` (release 1.1); only SIGNOFF PASS signs the block
 off. The synthesis, layout, simulation and equivalence tools, their
 versions and the step each runs are listed in `tools/README.rst`. It
 also needs Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the
