@@ -21,13 +21,21 @@ set_propagated_clock [all_clocks]
 read_spef $::env(INSERTION_SPEF)
 
 # A net left without parasitics would be timed as a bare pin, which
-# makes its sinks look early, so the session stops on any.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {[regexp -all {Found (\d+)} $annotation] != 2} {
+# makes its sinks look early, so the session stops on any. A driver
+# whose output is left open, as an ECO leaves one, has no net to
+# annotate and is passed over.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {[llength [regexp -all -inline {Found (\d+)} $annotation]] != 4} {
     error "report_parasitic_annotation not understood: $annotation"
 }
-foreach {line count} [regexp -all -inline {Found (\d+)} $annotation] {
-    if {$count != 0} { error "$corner: nets without parasitics in $::env(INSERTION_SPEF): $annotation" }
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    set slash [string last / $name]
+    set inst [expr {$slash < 0 ? "NULL" : [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]}]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+        error "$corner: nets without parasitics in $::env(INSERTION_SPEF): $annotation"
+    }
 }
 
 # ---------------------------------------------------------------

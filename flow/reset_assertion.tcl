@@ -40,8 +40,9 @@ if {$spef ne ""} {
     set counts [regexp -all -inline {Found (\d+)} $annotation]
     if {[llength $counts] != 4} { error "report_parasitic_annotation not understood: $annotation" }
     foreach line [split $annotation \n] {
-        if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
-        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+        set slash [string last / $name]
+        set inst [expr {$slash < 0 ? "NULL" : [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]}]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
         if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
             error "nets without parasitics: $annotation"

@@ -56,7 +56,7 @@ $(IR_DIR)/workload_glitch.json: $(IR_DIR)/workload_glitch.saif $(IR_LAYOUT) scri
 	$(call ir_environment,$(IR_INPUT_DIR)/$(TOP).def) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@.new \
 	    $(ANALYZE_POWER) scripts/power.tcl > $(IR_DIR)/workload_glitch.power.log 2>&1 || \
 	    { tail -n 20 $(IR_DIR)/workload_glitch.power.log; exit 1; }
-	@grep -q '^unannotated *0$$' $(IR_DIR)/workload_glitch.power.log || \
+	@grep -q '^pins without activity on a net 0$$' $(IR_DIR)/workload_glitch.power.log || \
 	    { grep -A 20 '^saif' $(IR_DIR)/workload_glitch.power.log; echo "pins without activity"; exit 1; }
 	@mv $@.new $@
 
@@ -73,7 +73,7 @@ define ir_drop
 	$(call ir_environment,$(1)) $(ir_limits) POWER_SCOPE=$(POWER_SCOPE) IR_SAIF=$(IR_DIR)/workload_glitch.saif \
 	    IR_POWER_JSON=$(2) IR_DIR=$(3) $(ANALYZE_POWER) scripts/ir_drop.tcl > $(3)/ir_drop.log.new 2>&1; \
 	    case "$$(tail -n 1 $(3)/ir_drop.log.new)" in "IR DROP "*) ;; *) tail -n 20 $(3)/ir_drop.log.new; exit 1;; esac
-	@grep -q '^unannotated *0$$' $(3)/ir_drop.log.new || \
+	@grep -q '^pins without activity on a net 0$$' $(3)/ir_drop.log.new || \
 	    { grep -A 20 '^saif' $(3)/ir_drop.log.new; echo "pins without activity"; exit 1; }
 	@mv $(3)/ir_drop.log.new $(3)/ir_drop.log
 endef

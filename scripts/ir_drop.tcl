@@ -10,7 +10,7 @@
 source [file join [file dirname [info script]] power.tcl]
 
 read_saif -scope $::env(POWER_SCOPE) $::env(IR_SAIF)
-report_activity_annotation
+report_activity_on_nets
 
 # ---------------------------------------------------------------
 # Limits

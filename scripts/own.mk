@@ -204,7 +204,7 @@ $(POWER_DIR)/$(TOP).spef: $(POWER_DIR)/$(TOP).def scripts/power.tcl $(FUNC_SDC)
 $(POWER_DIR)/%.json: $(POWER_DIR)/%.saif $(filter-out placement,$(POWER_PARASITICS)) $(POWER_DIR)/$(TOP).def scripts/power.tcl
 	$(power_environment) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@.new POWER_INSTANCES=$(POWER_DIR)/$*.cells.json \
 	    $(ANALYZE_POWER) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.power.log; exit 1; }
-	@grep -q '^unannotated *0$$' $(POWER_DIR)/$*.power.log || { grep -A 20 '^saif' $(POWER_DIR)/$*.power.log; echo "pins without activity"; exit 1; }
+	@grep -q '^pins without activity on a net 0$$' $(POWER_DIR)/$*.power.log || { grep -A 20 '^saif' $(POWER_DIR)/$*.power.log; echo "pins without activity"; exit 1; }
 	@mv $@.new $@
 
 $(POWER_DIR)/%.cells.json: $(POWER_DIR)/%.json
@@ -263,7 +263,7 @@ POWER_BAD_DIR = $(POWER_REPORT_DIR)/bad
 power-reports-bad: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).json) $(POWER_DIR)/idle.cells.json
 	@mkdir -p $(POWER_BAD_DIR)
 	@sed '0,/"leakage"/{/"leakage"/d}' $(POWER_DIR)/idle.cells.json > $(POWER_BAD_DIR)/idle.cells.json
-	@sed '/^unannotated/d' $(POWER_DIR)/idle.power.log > $(POWER_BAD_DIR)/idle.power.log
+	@sed '/^pins without activity on a net/d' $(POWER_DIR)/idle.power.log > $(POWER_BAD_DIR)/idle.power.log
 	@for fault in cells:idle.cells.json analysis:idle.power.log; do \
 	    if $(power_report) idle --idle-$${fault%%:*} $(POWER_BAD_DIR)/$${fault#*:} --out $(POWER_BAD_DIR)/idle.rpt \
 	        2> $(POWER_BAD_DIR)/$${fault%%:*}.txt; then \

@@ -105,6 +105,8 @@ def read_analysis(path):
         "unannotated": r"^unannotated\s+(\d+)$",
         "drivers_unannotated": r"^Found (\d+) unannotated drivers\.$",
         "drivers_partial": r"^Found (\d+) partially unannotated drivers\.$",
+        "activity_on_nets": r"^pins without activity on a net (\d+)$",
+        "parasitics_on_nets": r"^drivers without parasitics on a net (\d+)$",
     }
     counts = {}
     for key, pattern in patterns.items():
@@ -112,7 +114,8 @@ def read_analysis(path):
         if not match:
             raise ReportError(f"{path}: no line matching {pattern}")
         counts[key] = int(match.group(1))
-    if counts["unannotated"] or counts["drivers_unannotated"] or counts["drivers_partial"]:
+    # Open outputs, which an ECO leaves, are in the raw counts only
+    if counts["activity_on_nets"] or counts["parasitics_on_nets"] or counts["drivers_partial"]:
         raise ReportError(f"{path}: pins without activity or drivers without parasitics")
     return counts
 
