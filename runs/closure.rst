@@ -1,6 +1,6 @@
 ..
    ---------------------------------------------------------------
-   closure.rst: make signoff from a clean clone, releases 1.0 and 1.1
+   closure.rst: make signoff from a clean clone, releases 1.0 to 1.2
    ---------------------------------------------------------------
 
 =====================
@@ -318,3 +318,54 @@ Not checked, or left, in release 1.1:
   its assertion with typical delays. The method lists these failures.
 - The twelve testbench runs take about 60 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
+
+7 Release 1.2, first release run
+================================
+
+Release 1.2 is the ECO of the E_q choice on release 1.1's final layout
+(*Functional ECO of the E_q choice on release 1.1*). Its first release
+run, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+clone of commit 4b58eed placed beside the lock folder, into an empty
+build folder with an empty HOME, did not complete every item. Times are
+UTC on 24 and 25 December 2026.
+
+==========================================  ========  ===========  =================================================
+Run                                         Commit    Time         Verdict
+==========================================  ========  ===========  =================================================
+``signoff run --record``, the checks that   a884054   about 40     29 figures written, committed (4b58eed)
+give figures, working build                           min
+``make signoff``, build: release 1.1 to     4b58eed   20 min 4 s   release 1.1's final DEF 7f4d9d0de61ca24a and the
+GDS, the ECO, the hand-off views                                   ECO's 3556aef95350a4a1, both byte-identical to
+                                                                   the working build; LEF and Liberty equal to the
+                                                                   committed ones
+``make signoff``, the sign-off item         4b58eed   about 52     SIGNOFF PASS cgjd_eco, 32 passed; not
+(``signoff run --release``)                           min          applicable: levels, faults
+``make signoff``, the other items           4b58eed   stopped      insertion-delay failed; power failed; stopped
+                                                      after 85     at 00:53 with the power items unfinished
+                                                      min
+==========================================  ========  ===========  =================================================
+
+With the lock folder beside the clone, the lock check applied and
+passed (2 of 2 items). The sign-off item's figures were 0.538 ns of
+setup and 0.099 ns of hold, 45.665 mW, 75,155 synthesized cells, and
+11,684 / 603,633 / 35 cycles, and every goal of the ECO configuration
+passed (21 of 21), the record too (31 of 31). The release's DRC left out
+the kit's extra rules, as for every release of over 10,000 cells.
+
+The own items insertion-delay and power failed on the same cause. The
+ECO leaves the old drivers of its six replaced nets in place with open
+outputs, and the parasitic and activity annotation checks of those
+items counted the open pins as unannotated (``Found 6 unannotated
+drivers``, ``unannotated 6``). Commit 6d22696 passes over an output pin
+without a net and stops on any other, a port included. Each change was
+seen to refuse a bad input: a SPEF without the clk_chip net (insertion
+delay) and a SAIF without one pin's activity (power). The items that
+ended passed: scan-shift-final and -bad, reset-x, -synth, -final and
+-bad, clock-tree and -bad, clock-gating and -bad,
+check-floorplan-final and -bad, timing-record and pin-map.
+
+The run was stopped once the failures were known. Afterwards, a mistyped
+item run in the working build started a sign-off run into the clean
+clone's output folder, which emptied it; the sign-off log of the release
+run survives and is quoted above. The release run has to be repeated on
+a commit with the fixed checks before release 1.2 is declared.

@@ -26,20 +26,24 @@ tracks of overflow, which detailed routing clears. Release 1.0 stays
 signed off at commit e484b71, and `make signoff` at that commit rebuilds
 it.
 
-**Release 1.2 is built and its release run is pending.** It corrects
-the E_q choice to the signed maximum of *Arithmetic* 4.3 as a patch on a
-copy of the RTL (eco/), and as a placement ECO on release 1.1's routed
-database (`make eco-gds`): 58 new cells in filler sites, no start cell
-moved, and buffers of their own for the clear pins of s_resp_tready and
+**Release 1.2 is built but not yet declared.** It corrects the E_q
+choice to the signed maximum of *Arithmetic* 4.3 as a patch on a copy of
+the RTL (eco/), and as a placement ECO on release 1.1's routed database
+(`make eco-gds`): 58 new cells in filler sites, no start cell moved,
+and buffers of their own for the clear pins of s_resp_tready and
 m_sym_tvalid, whose reset assertion the power-recovery layout had
 lengthened. The ECO's logic cone is synthesized again with the start's
 routed arrivals and proved equal to the copied cells over every input
-combination. Its sign-off configuration, signoff/cgjd_eco.toml, meets
-every slack goal within 20 ps of release 1.1 (setup +0.538 ns at the
-slow corner, commit a884054), and `make signoff` now rebuilds release
-1.1, applies the ECO and runs that configuration and every own check on
-the ECO layout (*Functional ECO of the E_q choice on release 1.1*).
-Release 1.0 is commit e484b71, release 1.1 commit fc98fc5.
+combination. `make signoff` rebuilds release 1.1, applies the ECO and
+runs signoff/cgjd_eco.toml and every own check on the ECO layout. Its
+first release run, from a clean clone of commit 4b58eed beside the lock
+folder, gave SIGNOFF PASS (32 passed, the lock included, every ECO goal
+met: setup +0.538 ns at the slow corner, 45.665 mW), but the own items
+insertion-delay and power failed on the six open outputs that the ECO
+leaves; those checks were corrected in commit 6d22696 and the release
+run has to be repeated (*Closure and release*, section 7; *Functional
+ECO of the E_q choice on release 1.1*). The committed views are the ECO
+layout's. Release 1.0 is commit e484b71, release 1.1 commit fc98fc5.
 
 ## Targets and measured results
 
