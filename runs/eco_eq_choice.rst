@@ -318,25 +318,28 @@ On the layout of section 5:
   netlist equal to those of the resynthesized patched RTL over 16,384
   states.
 - ``make eco-equiv``: the project's equivalence proof of the ECO netlist
-  against the patched RTL, EQUIVALENT (exit 0) in 75 s.
+  against the patched RTL, EQUIVALENT (exit 0).
+- The stage's own comparison of the synthesized cone with the copies
+  over all 2^24 input combinations (section 3).
 - ``make eco-reset-assertion``: section 4.
-- ``signoff run signoff/cgjd_eco.toml`` (full run, working tree of
-  b27231f, in build/signoff/eco-final): equiv, rtl, frozen (ports, pins,
-  pin order, outline, clock tree, placement), gatesim 24 of 24, power,
-  ir, lvs, mutants, structure, crossings, electrical, parasitics,
-  routing, antenna and every timing check but one passed. slack failed
-  on setup/func/slow_1p08V_125C (-0.066 ns, one endpoint), and rebuilt
-  failed because the committed views are release 1.1's. Both are rows
-  of signoff/pending. The run was stopped after 93 minutes while its DRC
-  (every deck part with the extra rules) was still running, so drc,
-  levels, goals, faults and record did not report on the ECO layout.
+- ``signoff run signoff/cgjd_eco.toml --release`` in the first release
+  run of release 1.2 (*Closure and release*, section 7), on a layout
+  byte-identical to this one: SIGNOFF PASS, 32 passed, among them equiv,
+  rtl, frozen (0 cells moved, 58 added, 121 nets rerouted), gatesim 24
+  of 24, mutants, power, ir, drc without the extra rules, lvs, goals 21
+  of 21 and record.
+- The project's own items of that run passed but for insertion-delay
+  and power, which counted the ECO's six open outputs as unannotated;
+  the checks were corrected (commit 6d22696) and the release run is to
+  be repeated.
 
 8 Not checked
 =============
 
 - The delay-annotated testbench run from power-up was not rerun on the
   ECO layout.
-- DRC of the ECO layout did not finish (section 7). The router reported
-  no violation after the ECO's detailed route.
-- The ECO's own equivalence proof against the patched RTL is listed
-  with the sign-off results, not here.
+- The kit's extra DRC rules on the ECO layout: a run of its own was
+  still going at the end of this record.
+- Power with glitches (``make power-delays``) and the IR drop with
+  glitches at 1.25 times full load were not run on the ECO layout, where
+  release 1.1 left 0.12 mV of the 24 mV limit.
