@@ -328,6 +328,10 @@ On the layout of section 5:
   rtl, frozen (0 cells moved, 58 added, 121 nets rerouted), gatesim 24
   of 24, mutants, power, ir, drc without the extra rules, lvs, goals 21
   of 21 and record.
+- ``signoff run --only drc`` with every deck part and the kit's extra
+  rules, on the working build's GDS of this layout (final DEF
+  3556aef95350a4a1, the release run's too), from 22:45 to 01:19 UTC
+  beside other runs: PASS, 3 of 3 items, in 156 min.
 - The project's own items of that run passed but for insertion-delay
   and power, which counted the ECO's six open outputs as unannotated;
   the checks were corrected (commit 6d22696) and the release run is to
@@ -338,8 +342,6 @@ On the layout of section 5:
 
 - The delay-annotated testbench run from power-up was not rerun on the
   ECO layout.
-- The kit's extra DRC rules on the ECO layout: a run of its own was
-  still going at the end of this record.
 - Power with glitches (``make power-delays``) and the IR drop with
   glitches at 1.25 times full load were not run on the ECO layout, where
   release 1.1 left 0.12 mV of the 24 mV limit.
