@@ -369,3 +369,12 @@ item run in the working build started a sign-off run into the clean
 clone's output folder, which emptied it; the sign-off log of the release
 run survives and is quoted above. The release run has to be repeated on
 a commit with the fixed checks before release 1.2 is declared.
+
+With the fixed checks, the quarter-load power analysis of the ECO layout
+passed its annotation check (``drivers without parasitics on a net 0``,
+``pins without activity on a net 0``, beside the raw counts of 6), and
+``make insertion-delay`` passed on the release run's parasitics. The
+power item was started again in the working build and stopped at the
+end of the session, its workload simulation unfinished after 52 min, so
+power, power-delays, ir-drop and the hand-off with power have not yet
+passed on the ECO layout.
