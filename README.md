@@ -115,6 +115,10 @@ Open:
   signed maximum, in releases 1.0 and 1.1. The cell_edge case, within
   *Interface*, makes release 1.1 miss 12 of 396 symbols (*Verification*,
   section 4.1). Release 1.2's ECO corrects it.
+- Release 1.2's release run must be repeated with the corrected
+  annotation checks. Power with glitches and the IR drop with glitches,
+  where release 1.1 leaves 0.12 mV of 24 mV, have not yet run on the ECO
+  layout.
 - Idle power rose from 3.81 to 4.67 mW with the 83 added clock gates,
   so the quarter load stands at 38.1% of full load against its 40%
   limit, and the IR drop with glitches leaves 0.12 mV of its 24 mV.
