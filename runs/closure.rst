@@ -367,8 +367,8 @@ check-floorplan-final and -bad, timing-record and pin-map.
 The run was stopped once the failures were known. Afterwards, a mistyped
 item run in the working build started a sign-off run into the clean
 clone's output folder, which emptied it; the sign-off log of the release
-run survives and is quoted above. The release run has to be repeated on
-a commit with the fixed checks before release 1.2 is declared.
+run survives and is quoted above. The release run was repeated on a
+commit with the fixed checks (section 8).
 
 With the fixed checks, the quarter-load power analysis of the ECO layout
 passed its annotation check (``drivers without parasitics on a net 0``,
@@ -378,3 +378,151 @@ power item was started again in the working build and stopped at the
 end of the session, its workload simulation unfinished after 52 min, so
 power, power-delays, ir-drop and the hand-off with power have not yet
 passed on the ECO layout.
+
+8 Release 1.2
+=============
+
+Release 1.2 was signed off by ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean clone of commit f537066 placed beside the lock
+folder, into an empty build folder, with an empty HOME. Commit f537066
+differs from 4b58eed of section 7 by the corrected annotation checks
+and records only. Every item passed. The runs are given in the
+following table. Times are UTC on 25 December 2026.
+
+==========================================  ========  ===========  =================================================
+Run                                         Commit    Time         Verdict
+==========================================  ========  ===========  =================================================
+``make signoff``, build: release 1.1 to     f537066   12 min 46 s  release 1.1's final DEF 7f4d9d0de61ca24a and the
+GDS, the ECO, the hand-off views                                   ECO's 3556aef95350a4a1, both byte-identical to
+                                                                   the working build; LEF and Liberty equal to the
+                                                                   committed ones
+``make signoff``, items side by side       f537066   167 min 41   every item passes (below)
+(``-j 4``)                                            s
+of which the sign-off item,                 f537066   35 min 16 s  SIGNOFF PASS cgjd_eco, 32 passed; not
+``signoff run --release``                                          applicable: levels, faults
+of which ``make power-delays``              f537066   96 min 20 s  pass; 13 of 13 runs with delays pass every
+                                                                   testbench check
+==========================================  ========  ===========  =================================================
+
+The release run's ``make signoff`` ran from 02:25:56 to 05:26:23,
+180 min 27 s. Its summary, one line an item, is given below.
+
+::
+
+   PASS  build                  hand-off views in build/handoff: 20 files
+   PASS  signoff-run            SIGNOFF PASS cgjd_eco: 32 passed; not applicable: levels, faults
+   PASS  scan-shift-final       scan shift passed on every chain
+   PASS  scan-shift-bad         the shift refused chain 3, cut in its middle, and passed the other seven
+   PASS  reset-x                pass   rtl      core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-synth          pass   synth    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-final          pass   final    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-bad            the reset check refused the copy without the skid reset in every order
+   PASS  clock-tree             skew is the spread of the registers' slow arrivals
+   PASS  clock-tree-bad         the insertion check refused the report with a late SRAM clock pin
+   PASS  clock-gating           pass  flops behind clock gates 99.66 % against at least 90 %
+   PASS  clock-gating-bad       the share check refused the netlist with ungated lanes
+   PASS  power                  pass  quarter-load power 38.15 % of full load against at most 40 %
+   PASS  power-bad              the power check refused limits of 1% and 5% of full load
+   PASS  power-delays                 full load with glitch is 75.69 % of release 1.0's 76.756 mW
+   PASS  power-delays-bad       the report refused the low target and the lost run
+   PASS  ir-drop                IR DROP PASS
+   PASS  ir-drop-bad            the check refused VDD fed at its centre tap alone and the power report 3% off
+   PASS  handoff                hand-off views in build/handoff: 23 files
+   PASS  check-floorplan-final  floorplan checks passed
+   PASS  check-floorplan-bad    check_floorplan refused tests/cases/bad_floorplan.def on each planted fault
+   PASS  insertion-delay        flow report, largest late arrival of clk_chip 1.144 ns, here on the sign-off parasit
+   PASS  timing-record          wrote build/timing/timing_excerpts.rst
+   PASS  pin-map                pass  VSS taps: 2.35 4.53 7.55 11.74 11.88 mA, 38.05 mA against 38.08 mA
+
+The sign-off item's check lines, from its log:
+
+::
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 83 s
+           note: the runs took 69 s in all; over 40 s makes gatesim and mutants slow
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  slack        39 of 39 items passed, 479 s
+   PASS  frozen       6 of 6 items passed, 671 s
+   PASS  routing      6 of 6 items passed, 1290 s
+   PASS  gatesim      24 of 24 items passed, 1299 s
+   PASS  power        4 of 4 items passed, 1371 s
+   PASS  lvs          12 of 12 items passed, 1470 s
+   PASS  drc          3 of 3 items passed, 1559 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  ir           2 of 2 items passed, 1570 s
+   PASS  mutants      2 of 2 items passed, 2026 s
+   PASS  rtl          7 of 7 items passed, 2116 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS cgjd_eco: 32 passed; not applicable: levels, faults
+
+The pin-map item wrote *Integration pins* again from the ECO layout.
+Its tables equal the committed ones, and only its source line changed
+(the ECO's final DEF and sign-off folder in place of release 1.1's), so
+the regenerated file was committed with the release. The exit status of
+the run's ``make`` was not captured, and the summary above, which the
+run ends with, holds no failed item.
+
+The figures of the release run against the targets are given in the
+following table, with release 1.1's from section 6.
+
+=====================================  ==============================  ===========  ===========
+Figure                                 Target                          Release 1.1  Release 1.2
+=====================================  ==============================  ===========  ===========
+Setup, func, slow (ns)                 at most 20 ps below 1.1         +0.546       +0.538
+Setup, shift, slow (ns)                at most 20 ps below 1.1         +1.970       +1.983
+Hold, fast (ns)                        at most 20 ps below 1.1         +0.099       +0.099
+Clock latency, clk_core mean (ns)      at most 3.0 at every sink       2.283        2.283
+Clock insertion, clk_core max (ns)     at most 3.0                     2.670        2.672
+Full-load power (mW)                   at most 46.1 (ECO goal)         45.66        45.665
+Full load with glitches (mW)           at most 65.24 (85% of 76.756)   58.094       58.095
+Idle, without / with glitches (%)      at most 15                      10.06/8.04   10.06/8.04
+Quarter load, without / with (%)       at most 40                      38.14/36.42  38.15/36.43
+Static IR drop, worst rail (%)         at most 1.6                     1.173        1.173
+IR drop at 1.25 times full load with   at most 2 per rail              1.990 VDD,   1.990 VDD,
+glitches (%)                                                           1.948 VSS    1.948 VSS
+Cells moved, added, nets rerouted      0, at most 60, at most 150      \            0, 58, 121
+Placed cells                           none                            90,578       90,636
+Synthesized cells                      none                            74,830       75,155
+DRC markers                            none                            0            0
+Mutants, all and control               26 of 30, 14 of 20              26, 18       26, 18
+Coverage, lines and branches (%)       90                              99.58/96.87  99.58/96.87
+=====================================  ==============================  ===========  ===========
+
+Each of the 13 runs of ``make power-delays`` with routed typical delays
+starts from power-up and passed every testbench check, the reset checks
+included. On release 1.1's layout each of them failed the first reset
+check at 3.759 ns, since the core reset reached s_resp_tready after the
+first clk_core edge. The full-load groups with glitches equal release
+1.1's to within 1 uW (excerpt of the hand-off's ``power/cgjd_power.rpt`` from
+the release run):
+
+::
+
+   Full load by group (mW)
+   -----------------------
+     group              no delays      glitch  with glitch   change
+     sequential            19.756       4.474       24.230    22.6%
+     combinational         14.951       7.216       22.167    48.3%
+     clock network          9.188       0.008        9.195     0.1%
+     SRAM macros            2.506       0.000        2.507     0.0%
+     total                 46.399      11.696       58.095    25.2%
+
+The IR-drop item analysed 58.100 mW on each rail against 58.149 mW from
+the power analysis (0.08% apart) and found 23.88 mV on VDD and 23.38 mV
+on VSS at 1.25 times that power, against 24.00 mV. The DRC with the
+kit's extra rules passed on the working build's GDS of the same layout
+(*Functional ECO of the E_q choice on release 1.1*, section 7).
+
+Not checked, or left, in release 1.2:
+
+- Global routing of release 1.1's layout ends at 16 tracks of overflow
+  on edges with free tracks; the item stands in signoff/pending as the
+  project's own. The ECO layout's detailed routing, like release
+  1.1's, ends with no violation.
+- Six mutants survive, each traced in *Mutant survivors* and
+  *Verification*, section 4.
+- The IR drop with glitches leaves 0.12 mV of its limit on VDD.
+- The twelve testbench runs took 69 s in sign-off, over its 40 s
+  guideline for gate-level and mutant runs.

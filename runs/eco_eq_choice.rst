@@ -145,8 +145,11 @@ The first three lines are the ECO layout, the two FAIL lines release
 1.1's. s_resp_tready falls 2.637 ns sooner and m_sym_tvalid 1.931 ns
 sooner than in release 1.1, and both sooner than in release 1.0 (5.438
 and 4.072 ns). The other bounded outputs keep their release 1.1 times
-within 10 ps. The testbench's first reset check with routed typical
-delays was not rerun on the ECO layout.
+within 10 ps. In the release run of release 1.2 (*Closure and release*,
+section 8), every testbench run with routed typical delays from power-up
+passed on the ECO layout, the first reset check included (13 of 13 runs
+of ``make power-delays``), where each run on release 1.1's layout failed
+it at 3.759 ns.
 
 5 Before and after
 ==================
@@ -327,21 +330,26 @@ On the layout of section 5:
   byte-identical to this one: SIGNOFF PASS, 32 passed, among them equiv,
   rtl, frozen (0 cells moved, 58 added, 121 nets rerouted), gatesim 24
   of 24, mutants, power, ir, drc without the extra rules, lvs, goals 21
-  of 21 and record.
+  of 21 and record. The project's own items of that run passed but for
+  insertion-delay and power, which counted the ECO's six open outputs as
+  unannotated; the checks were corrected (commit 6d22696).
 - ``signoff run --only drc`` with every deck part and the kit's extra
   rules, on the working build's GDS of this layout (final DEF
   3556aef95350a4a1, the release run's too), from 22:45 to 01:19 UTC
   beside other runs: PASS, 3 of 3 items, in 156 min.
-- The project's own items of that run passed but for insertion-delay
-  and power, which counted the ECO's six open outputs as unannotated;
-  the checks were corrected (commit 6d22696) and the release run is to
-  be repeated.
+- The release run of release 1.2, from a clean clone of commit f537066
+  (*Closure and release*, section 8), on a layout byte-identical to this
+  one: SIGNOFF PASS with 32 passed, and every own item passed, among
+  them power with glitches (58.095 mW, 75.69% of release 1.0's 76.756
+  mW), the static IR drop at 1.25 times full load with glitches (23.88
+  mV on VDD and 23.38 mV on VSS, against 24.00 mV), scan shift, the
+  four-state reset, clock insertion (2.672 ns) and clock gating
+  (99.66%).
 
-8 Not checked
+8 Open points
 =============
 
-- The delay-annotated testbench run from power-up was not rerun on the
-  ECO layout.
-- Power with glitches (``make power-delays``) and the IR drop with
-  glitches at 1.25 times full load were not run on the ECO layout, where
-  release 1.1 left 0.12 mV of the 24 mV limit.
+- The IR drop with glitches leaves 0.12 mV of its 24 mV on VDD, as in
+  release 1.1. The ECO's 58 cells did not change it by 0.01 mV.
+- The runs with delays from power-up were simulated with typical delays
+  only. The slow and fast corners were not simulated with delays.

@@ -39,8 +39,8 @@ recovery/recover-power,global route,0.129,0.000,0.100,not run,not run,2500878,as
 recovery/cts-small,global route,0.110,0.000,0.100,not run,not run,2502849,clock tree of sizes 2 and 4; 66.437 mW; insertion 2.879 ns at clock-tree synthesis; not kept
 recovery/cts-leaf4,global route,0.237,0.000,0.102,not run,not run,2522196,leaves of size 4 and tree up to size 8; 68.380 mW; not kept
 recovery/cts-small-root8,global route,0.070,0.000,0.100,not run,not run,2511942,sizes 2 and 4 with a root of size 8; 66.859 mW; insertion 2.827 ns; not kept
-recovery/final-1.1,final,0.469,0.000,0.098,16,not run,2517598,power-recovery RTL and layout; 90,592 placed cells; full load 46.398 mW without delays and 58.094 mW with glitches
-recovery/record-1.1,sign-off,0.546,not run,0.099,16,not run,2517598,signoff run --record in the working build, committed as b324b10; every check but drc and record; 29 passed; power 45.664 mW; ir 1.173%
+recovery/final-1.1,final,0.469,0.000,0.098,16,not run,2517598,"power-recovery RTL and layout; 90,592 placed cells; full load 46.398 mW without delays and 58.094 mW with glitches"
+recovery/record-1.1,sign-off,0.546,not run,0.099,16,not run,2517598,"signoff run --record in the working build, committed as b324b10; every check but drc and record; 29 passed; power 45.664 mW; ir 1.173%"
 closure/release-1.1-first,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release from a clean clone of 8e246e6; SIGNOFF PASS 30 passed; every own item passed but ir-drop (race with power-delays-bad); stopped after 87 min
 closure/release-1.1-second,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release from a clean clone of 261f47e; SIGNOFF PASS 30 passed; every item that ended passed; stopped after 86 min while power-delays ran
 closure/release-1.1,sign-off,0.546,not run,0.099,16,0,2517598,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of 8aa07ec; SIGNOFF PASS 30 passed; every own item passed (power with glitches 58.094 mW; IR at 1.25x with glitches 1.990% VDD 1.948% VSS); exit 0 after 100 min 19 s
@@ -60,3 +60,5 @@ eco_eq_choice/xnor-select,eco,0.430,not run,0.098,not run,0,not run,flow final r
 eco_eq_choice/mux-per-load,eco,0.436,0.525,0.098,not run,0,not run,flow final report on 8 threads; one multiplexer a load; sign-off setup 0.52474 (goal 0.5261)
 eco_eq_choice/folded-aoi,eco,0.290,not run,0.098,not run,0,not run,flow final report on 4 threads; choice folded into a22oi on the NAND2 root; dropped
 eco_eq_choice/inverter-tap,eco,0.449,0.538,0.098,not run,0,not run,flow final report on 8 threads; isolation tap on the input of a start inverter; sign-off setup 0.53801 with every slack goal met; 58 cells added; 121 nets rerouted
+closure/release-1.2-first,sign-off,0.538,not run,0.099,not run,0,2518278,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of 4b58eed beside the lock; SIGNOFF PASS cgjd_eco 32 passed; insertion-delay and power failed on the ECO's open outputs; stopped after 85 min of items
+closure/release-1.2,sign-off,0.538,not run,0.099,not run,0,2518278,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of f537066 beside the lock; SIGNOFF PASS cgjd_eco 32 passed; every own item passed (power with glitches 58.095 mW; IR at 1.25x with glitches 1.990% VDD 1.948% VSS); 180 min 27 s
