@@ -396,7 +396,7 @@ Run                                         Commit    Time         Verdict
 GDS, the ECO, the hand-off views                                   ECO's 3556aef95350a4a1, both byte-identical to
                                                                    the working build; LEF and Liberty equal to the
                                                                    committed ones
-``make signoff``, items side by side       f537066   167 min 41   every item passes (below)
+``make signoff``, items side by side        f537066   167 min 41   every item passes (below)
 (``-j 4``)                                            s
 of which the sign-off item,                 f537066   35 min 16 s  SIGNOFF PASS cgjd_eco, 32 passed; not
 ``signoff run --release``                                          applicable: levels, faults
