@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module cgjd_tb;
+module cgjd_tb #(
+  parameter int LANES = 4
+);
 
   // ===============================================================
   // Constants
@@ -37,11 +39,11 @@ module cgjd_tb;
   // Pass lengths
   // ===============================================================
 
-  // LANES must equal the RTL's default, which the testbench cannot read.
+  // LANES must equal the design's, which the testbench cannot read, and
+  // the cases must be generated for it.
   // Pass lengths for 16 active codes are those of Schedule, section 4.1:
   // forward 22 NB S - S + n - 1 + 14, adjoint 22 NB S - S + n + 4 and
   // residual 44 H + 16, with S = 16 and H = 8.
-  localparam int LANES           = 4;
   localparam int TAP_BLOCKS      = (62 + LANES - 1) / LANES;
   localparam int STEP_CYCLES     = 16;
   localparam int FORWARD_CYCLES  = TAP_BLOCKS * CODE_SYMBOLS * STEP_CYCLES - STEP_CYCLES + 16 - 1 + 14;
@@ -62,6 +64,7 @@ module cgjd_tb;
     int adjoint;
     int residual;
     int initial_pass;
+    int preload;
     half   = (codes + 1) / 2;
     reload = 0;
     if (codes > 8) begin
@@ -82,8 +85,11 @@ module cgjd_tb;
     adjoint      = 22 * TAP_BLOCKS * adjoint_step - adjoint_step + codes + 4;
     residual     = 44 * half + (codes % 2 == 0 ? 16 : 15);
     initial_pass = 22 * TAP_BLOCKS * adjoint_step - adjoint_step + codes + 24 + TREE_LEVELS;
-    return 17 + initial_pass + longint'(iterations - 1) * (forward + adjoint + 33 + TREE_LEVELS + residual)
-           + forward + adjoint + 44;
+    preload      = ((codes + 3) / 4 - 1) * (LANES - 4) - 2;
+    if (preload < 3)
+      preload = 3;
+    return 10 + LANES + preload + initial_pass + longint'(iterations - 1) * (forward + adjoint + 33 + TREE_LEVELS + residual)
+           + forward + adjoint + 42 + TREE_LEVELS;
   endfunction
 
   // ===============================================================
