@@ -102,9 +102,12 @@ The chips of a field are written into one of two chip buffers. A buffer is
 busy from the first beat of its field until the initial pass of that field
 has read it, which is early in the field's solution. While both buffers are
 busy, the crossing FIFO (8 beats) fills and s_chip_tready falls. Chips of a
-third field are therefore held upstream, never dropped. s_chip_tready is also
-low while either reset is asserted and until both domains have left reset
-(section 7).
+third field are therefore held upstream, never dropped. Fields take the two
+buffers in turn, so after a discard the next field can be held until the
+buffer in turn is free. s_chip_tready is also low while either reset is
+asserted and until both domains have left reset (section 7).
+s_chip_tready can also fall for a few cycles while status_error events
+wait to be signalled.
 
 4 Responses and configuration
 =============================
@@ -147,6 +150,8 @@ Word    Bits    Content
 1       others  ignored
 ======  ======  =================================================
 
+m has bit 23 set, or m and e are both 0. Other values are not allowed.
+
 4.3 Response packet
 -------------------
 
@@ -177,8 +182,10 @@ A response packet is accepted only while the waiting configuration asks for
 new responses and has not got them. s_resp_tready is held low after every
 response header without TLAST while a field is being solved or output,
 because the banks are in use, and the words are taken once the block is
-idle. This holds for a header that is then rejected as well. A field that asks for
-new responses can start only after its response packet has ended well.
+idle. This holds for a header that is then rejected as well. The hold is
+decided at the header, so a packet whose header was taken while the block
+was idle is taken to its end. A field that asks for new responses can
+start only after its response packet has ended well.
 
 A configuration with new responses clear reuses the response set in the
 banks. It is rejected when no valid set is held at its last word, or when

@@ -205,22 +205,24 @@ Residual (R)     first residual write, next first forward MAC               44 H
 ===============  =========================================================  ============================================
 
 The last iteration of a field has no residual pass. The first symbol of
-the field leaves the core 44 cycles after the last product term of its
-last adjoint pass.
+the field leaves the core 42 + TL cycles after the last product term of
+its last adjoint pass.
 
 4.2 Field
 ---------
 
 A field is counted from the cycle in which the core takes it (the ingress's
 field_valid and the previous field's last symbol accepted) to the cycle
-after its last symbol is accepted, which is the time status_busy is high.
-For a field of c iterations it is
+after its last symbol is accepted, and status_busy is high for one cycle
+less. For a field of c iterations it is
 
-    17 + I + (c - 1) (F + A + T + R) + F + A + 44 + O + 1
+    10 + LANES + W + I + (c - 1) (F + A + T + R) + F + A + 42 + TL + O + 1
 
-where I = 22 NB S_a - S_a + n + 24 + TL is the initial pass, counted from
-its first multiply-accumulate to the first one of the forward pass, and O
-is the output pass from the first symbol to the last accepted one. The
+where W = max(3, (ceil(n / 4) - 1) (LANES - 4) - 2) is the wait for the
+preload of the first block's taps, I = 22 NB S_a - S_a + n + 24 + TL is the
+initial pass, counted from its first multiply-accumulate to the first one
+of the forward pass, and O is the output pass from the first symbol to the
+last accepted one. The
 output pass keeps at most four symbols in flight, so with m_sym_tready held
 high it gives four symbols every nine cycles. A field that ends early
 (rho or delta zero) runs the turnaround to alpha and then the output pass.

@@ -62,7 +62,7 @@ release 1.0's are in *Closure and release*, section 6.
 | Idle power, without / with glitches | at most 15% of full load | 10.06% / 8.04% | 10.06% / 8.04% | `make power-delays` |
 | Four active codes, without / with glitches | at most 40% of full load | 38.15% / 36.43% | 38.14% / 36.42% | `make power-delays` |
 | Reset assertion at the ports, slow corner | within 7.0 ns (*Interface*, section 7) | 3.729 ns | 6.366 ns | `make eco-reset-assertion` |
-| Size | about 33,000 cells (locked limit 66,000) | 75,155 synthesized | 74,830 | sign-off size |
+| Size | about 33,000 cells (locked limit 66,000) | 75,155 synthesized, 90,636 placed | 74,830 synthesized | sign-off size |
 | Router violations, DRC, LVS | none, clean | 0, 0 markers, LVS pass | same | sign-off routing, drc, lvs |
 | Coverage | 90% lines and branches | 99.58% lines, 96.87% branches | 99.58%, 96.87% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
@@ -91,7 +91,9 @@ ECO of the E_q choice on release 1.1*, section 7).
 - The testbench runs take about 70 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
 - The locked `cells = 66000` allows 99,000 where the requirement implies
-  49,500; the block passes either way.
+  49,500. The block passes only the locked ceiling of 99,000 cells. It has
+  75,155 synthesized and 90,636 placed cells, 2.3 and 2.7 times the
+  requirement's estimate of 33,000.
 
 ## Hand-off
 
