@@ -22,14 +22,9 @@ SIGNOFF = signoff run signoff/cgjd.toml -j $(THREADS)
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-# The patched copy of release 1.2 runs its design and bench checks and
-# the case that release 1.1 fails
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory bench port-trace
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/cgjd_eco.toml -j $(THREADS) --only design,bench --out $(BUILD)/ci/eco
-	$(MAKE) --no-print-directory eco-case eco-case-release
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
@@ -52,20 +47,17 @@ include tools/tools.mk
 -include scripts/timing.mk
 -include scripts/docs.mk
 -include scripts/reset_assertion.mk
--include eco/eco.mk
 
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
 
-# From a clean checkout: every stage of release 1.1 from synthesis to
-# GDS, release 1.2's ECO on its final layout, and the hand-off views of
-# the ECO layout; then the sign-off command whole on release 1.2's
-# configuration and every own check on the ECO layout, side by side.
-# Each item leaves a log and its exit status in ITEM_DIR, and the run
-# ends with one line an item.
-SIGNOFF_CONFIG = signoff/cgjd_eco.toml
-SIGNOFF_OUT   ?= $(BUILD)/signoff/cgjd_eco
+# From a clean checkout: every stage from synthesis to GDS and the
+# hand-off views; then the sign-off command whole and every own check,
+# side by side. Each item leaves a log and its exit status in ITEM_DIR,
+# and the run ends with one line an item.
+SIGNOFF_CONFIG = signoff/cgjd.toml
+SIGNOFF_OUT   ?= $(BUILD)/signoff/cgjd
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 ITEM_DIR       = $(BUILD)/signoff-items
@@ -77,6 +69,7 @@ SIGNOFF_ITEMS = signoff-run \
                 clock-gating clock-gating-bad \
                 power power-bad power-delays power-delays-bad ir-drop ir-drop-bad handoff \
                 check-floorplan-final check-floorplan-bad \
+                reset-assertion reset-assertion-bad \
                 insertion-delay timing-record pin-map
 
 .PHONY: signoff signoff-build signoff-run signoff-summary check-floorplan-final
@@ -106,9 +99,7 @@ signoff-summary:
 # first; the power reports join the hand-off once the power runs end.
 signoff-build:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-gds
-	$(MAKE) --no-print-directory eco-links
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) -o $(ECO_FLOW_DIR)/9_eco.odb handoff HANDOFF_POWER=0 $(SIGNOFF_LAYOUT)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff HANDOFF_POWER=0
 
 # Only SIGNOFF PASS passes: an open item exits 0 as well. A release
 # takes SIGNOFF_FLAGS=--release. The record of main figures is written
@@ -124,19 +115,16 @@ signoff-run:
 check-floorplan-final: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py $< --stage routed --flow flow $(addprefix --lef ,$(CELL_LEF) $(MACRO_LEFS))
 
-# The items run on the ECO layout, its synthesis and the patched copy's
-# RTL. The build is done by then, so the items take its files as they
-# stand and never restamp a stage side by side.
-SIGNOFF_LAYOUT = FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-BUILT_FILES = $(ECO_SYNTH_DIR)/$(TOP).v \
-              $(foreach stage,1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_route 9_eco final,$(ECO_FLOW_DIR)/$(stage).odb) \
-              $(foreach stage,4_place 5_stitch 6_cts final,$(ECO_FLOW_DIR)/$(stage).def $(ECO_FLOW_DIR)/$(stage).v) \
-              $(ECO_FLOW_DIR)/8_route.spef $(ECO_FLOW_DIR)/final.gds
+# The build is done by then, so the items take its files as they stand
+# and never restamp a stage side by side.
+BUILT_FILES = $(SYNTH_DIR)/$(TOP).v \
+              $(foreach stage,1_floorplan 2_scan 3_grid 4_place 5_stitch 6_cts 7_groute 8_route 9_eco final,$(FLOW_DIR)/$(stage).odb) \
+              $(foreach stage,4_place 5_stitch 6_cts final,$(FLOW_DIR)/$(stage).def $(FLOW_DIR)/$(stage).v) \
+              $(FLOW_DIR)/8_route.spef $(FLOW_DIR)/final.gds
 
 $(ITEM_DIR)/%.status:
 	@echo "running $*"
-	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT) $(addprefix -o ,$(BUILT_FILES)) $* > $(ITEM_DIR)/$*.log 2>&1; echo $$? > $@
+	@$(MAKE) --no-print-directory $(addprefix -o ,$(BUILT_FILES)) $* > $(ITEM_DIR)/$*.log 2>&1; echo $$? > $@
 
 # Checks that share built files run one after the other
 $(ITEM_DIR)/scan-shift-bad.status:   $(ITEM_DIR)/scan-shift-final.status
@@ -156,7 +144,7 @@ POWER_DELAY_JOBS ?= 12
 
 $(ITEM_DIR)/power-delays.status:
 	@echo "running power-delays"
-	@$(MAKE) --no-print-directory -j $(POWER_DELAY_JOBS) $(SIGNOFF_LAYOUT) $(addprefix -o ,$(BUILT_FILES)) power-delays THREADS=1 \
+	@$(MAKE) --no-print-directory -j $(POWER_DELAY_JOBS) $(addprefix -o ,$(BUILT_FILES)) power-delays THREADS=1 \
 	    > $(ITEM_DIR)/power-delays.log 2>&1; echo $$? > $@
 
 # These read the sign-off run's parasitics and reports

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 FLOW_DIR    ?= $(BUILD)/flow
-SIGNOFF_OUT ?= $(BUILD)/signoff/cgjd_eco
+SIGNOFF_OUT ?= $(BUILD)/signoff/cgjd
 DOCS_DIR    ?= $(BUILD)/docs
 PIN_MAP     := doc/integration_pins.rst
 PIN_MAP_DEF  = $(FLOW_DIR)/final.def
