@@ -13,6 +13,7 @@ module field_queue (
   output logic        write_buffer,
   input  logic        config_valid,
   input  logic        config_ready,
+  input  logic        config_stale,
   input  logic [7:0]  config_number,
   input  logic [31:0] config_sigma2,
   input  logic [15:0] config_mask,
@@ -48,6 +49,7 @@ module field_queue (
   logic [7:0]  number [2];
   logic        compared;
   logic        numbers_equal;
+  logic        mismatch;
   logic [7:0]  number_ahead;
   logic        field_discard;
   logic        control_clock;
@@ -60,11 +62,13 @@ module field_queue (
   assign ready            = compared & numbers_equal;
 
   // Field numbers that differ: the older partner goes. The configuration
-  // is the older when the field is 1 to 127 numbers ahead of it.
+  // is the older when the field is 1 to 127 numbers ahead of it. A stale
+  // configuration goes without a comparison.
   assign number_ahead     = number[read_buffer] - config_number;
-  assign pair_error       = compared & ~numbers_equal & discard_room;
-  assign config_discard   = pair_error & ~number_ahead[7];
-  assign field_discard    = pair_error & number_ahead[7];
+  assign mismatch         = compared & ~numbers_equal;
+  assign config_discard   = discard_room & (config_stale | (mismatch & ~number_ahead[7]));
+  assign field_discard    = discard_room & mismatch & number_ahead[7];
+  assign pair_error       = config_discard | field_discard;
   assign field_valid_next = ready & ~field_start;
   assign load_outputs     = field_valid_next & ~field_valid;
 

@@ -81,6 +81,7 @@ module ingress (
   // Configuration path
   logic        config_valid;
   logic        config_ready;
+  logic        config_stale;
   logic [7:0]  config_number;
   logic        config_discard;
   logic        pair_error;
@@ -215,6 +216,7 @@ module ingress (
     .config_discard   (config_discard),
     .config_valid     (config_valid),
     .config_ready     (config_ready),
+    .config_stale     (config_stale),
     .config_number    (config_number),
     .config_sigma2    (config_sigma2),
     .config_mask      (config_mask),
@@ -243,6 +245,7 @@ module ingress (
     .write_buffer     (write_buffer),
     .config_valid     (config_valid),
     .config_ready     (config_ready),
+    .config_stale     (config_stale),
     .config_number    (config_number),
     .config_sigma2    (config_sigma2),
     .config_mask      (config_mask),

@@ -15,6 +15,7 @@ module resp_parser (
   input  logic        config_discard,
   output logic        config_valid,
   output logic        config_ready,
+  output logic        config_stale,
   output logic [7:0]  config_number,
   output logic [31:0] config_sigma2,
   output logic [15:0] config_mask,
@@ -82,6 +83,7 @@ module resp_parser (
   logic         packet_error;
   logic         config_valid_next;
   logic         config_header;
+  logic         stale_header;
 
   // Configuration and response set
   logic         config_new;
@@ -145,7 +147,7 @@ module resp_parser (
 
   assign word_type       = word[31:24];
   assign word_length     = word[11:0];
-  assign response_wanted = config_valid & config_new & ~config_got & (word_length == {2'd0, resp_length});
+  assign response_wanted = config_valid & config_new & ~config_got & ~config_stale & (word_length == {2'd0, resp_length});
   assign config_good     = (word[19:16] != '0) & (word[15:0] != '0) & (word[20] | (resp_valid & (loaded_mask == word[15:0])));
   assign final_word      = remaining == '0;
 
@@ -224,6 +226,7 @@ module resp_parser (
       word_valid    <= 1'b0;
       state         <= DROP;
       config_valid  <= 1'b0;
+      config_stale  <= 1'b0;
       config_got    <= 1'b0;
       resp_valid    <= 1'b0;
       bank_write    <= '0;
@@ -239,6 +242,7 @@ module resp_parser (
       sum_done      <= weight_valid & weight_last & ~accept_header;
       state         <= state_next;
       config_valid  <= config_valid_next;
+      config_stale  <= (config_stale | stale_header) & config_valid_next;
       resp_error    <= packet_error;
       if (transfer) begin
         at_header <= s_resp_tlast;
@@ -279,6 +283,11 @@ module resp_parser (
 
   // The header may be decoded while the previous configuration still waits
   assign config_header = word_valid & (state == HEADER) & (word_type == TYPE_CONFIG);
+
+  // A configuration header, good or bad, gives up a waiting configuration
+  // that still lacks its responses, because their packet can no longer come
+  // ahead of the held header and the stream would stop for good.
+  assign stale_header  = config_header & config_valid & config_new & ~config_got;
 
   clock_gate u_number_gate (
     .clk         (clk_core),
@@ -403,7 +412,8 @@ module resp_parser (
     if (rst_n) begin
       assert (!store_sigma2 || !config_valid);
       assert (!write_word || !solver_busy);
-      assert (!config_discard || (config_valid && config_ready && !field_start));
+      assert (!config_discard || (config_valid && (config_ready || config_stale) && !field_start));
+      assert (!config_stale || (config_valid && config_new && !config_got));
     end
   end
 
