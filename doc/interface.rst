@@ -163,7 +163,8 @@ response header clears the responses-valid flag, and the flag is set only
 when the packet ends with TLAST on its last word. A rejected header leaves
 the flag and the banks unchanged. The
 banks are written as words arrive, so a bad packet leaves no usable set. A
-later good packet for the same configuration is still taken.
+later good packet for the same configuration is still taken while that
+configuration waits.
 
 4.4 Acceptance and waiting
 --------------------------
@@ -172,6 +173,11 @@ One configuration can wait for its field. The block holds s_resp_tready
 low after a configuration header without TLAST while another
 configuration waits, until that one's field starts or the configuration
 is discarded (section 5).
+
+A configuration header that arrives while the waiting configuration asks
+for new responses and has not got them discards the waiting configuration
+(section 5), whatever the length, TLAST and payload of the new packet. The
+new packet is then taken as if no configuration waited.
 
 A response packet is accepted only while the waiting configuration asks for
 new responses and has not got them. s_resp_tready is held low after every
@@ -200,7 +206,8 @@ TLAST, and gives one status_error event:
 
 In the last case the packet ends at the word with TLAST. A packet gives
 one status_error event, whatever number of faults it has. A dropped
-configuration leaves the waiting one unchanged. A dropped response packet
+configuration leaves the waiting one unchanged, unless section 4.4
+discards it. A dropped response packet
 whose header was accepted leaves the responses-valid flag clear.
 
 5 Field sequencing
@@ -221,6 +228,10 @@ is the older otherwise. A discarded field frees its chip buffer. A
 discarded configuration leaves the response set and its valid flag as
 they are, so that a later configuration can reuse the set under the same
 mask.
+
+A configuration that a later configuration header discards (section 4.4)
+is not compared, and gives one status_error event. Its field, now
+unmatched, is discarded at its next comparison.
 
 In this way, a field or a configuration that is dropped (sections 3.2,
 4.5 and 7) leaves its partner unmatched, and the partner is discarded at
