@@ -210,6 +210,8 @@ def configurations(packets):
     A configuration waits until it leaves, so the next configuration header
     is taken only after that. A response packet is taken only for a waiting
     configuration that asks for new responses and has not got them yet.
+    A configuration header taken while that configuration still lacks its
+    response packet discards it with one error.
     """
     complete = []
     errors = 0
@@ -223,8 +225,8 @@ def configurations(packets):
         if kind == TYPE_NULL and length == 0 and not payload:
             continue
         if kind == TYPE_CONFIGURATION and waiting is not None:
-            raise ValueError(f"configuration {number} follows one that still waits for its "
-                             f"responses, so the stream stalls")
+            waiting = None
+            errors += 1
         if kind == TYPE_CONFIGURATION and length == 2 and len(payload) == 2:
             mask = payload[1] & 0xFFFF
             cap = payload[1] >> 16 & 0xF
