@@ -11,7 +11,7 @@ export BUILD THREADS
 all: help
 
 help:
-	@echo "targets: ci model cases bench sim synth floorplan place gate equiv signoff"
+	@echo "targets: ci model cases bench bench-own bench-lanes sim synth floorplan place gate equiv signoff"
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -48,6 +48,7 @@ include tools/tools.mk
 -include tb/port_trace.mk
 -include tb/gate_checks.mk
 -include tb/gate_checks_datapath.mk
+-include tb/own_runs.mk
 -include flow/handoff.mk
 -include scripts/timing.mk
 -include scripts/docs.mk

@@ -24,6 +24,9 @@ RTL_SOURCES  ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(
 BENCH_SOURCES = tb/axis_rules.sv tb/cgjd_tb.sv
 BENCH_DEFINES = -DFUNCTIONAL
 
+# The testbench's LANES must equal the design's (-GLANES=N)
+BENCH_PARAMETERS ?=
+
 # Checkers bound into the RTL reach names that a netlist has not, so
 # they join the RTL runs only and never BENCH_SOURCES.
 BENCH_CHECKS  = tb/gate_checks_control.sv tb/gate_checks_datapath.sv
@@ -47,7 +50,7 @@ bench_args        = $(or $(BENCH_ARGS_$(1)),+test=$(1))
 $(BENCH_BIN): $(BENCH_ALL)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps \
-	    $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+	    $(BENCH_DEFINES) $(BENCH_PARAMETERS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 	    $(BENCH_ALL) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when the simulator exits cleanly and its last line, past
