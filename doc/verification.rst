@@ -24,9 +24,10 @@ directed case), runs the model on each field, and checks the case's
 symbols, iteration counts and error count against it. The decoder pairs
 the oldest complete chip field with the waiting configuration by field
 number, discards the older of two with different numbers, and counts
-each discard as an error. It
-then compares the model's solution x + alpha p, before output rounding,
-with a double-precision conjugate gradient run for the same number of
+each discard as an error. A configuration header taken while the waiting
+configuration still lacks its response packet discards that
+configuration, with one error. The check then compares the model's
+solution x + alpha p, before output rounding, with a double-precision conjugate gradient run for the same number of
 iterations on the same integer responses, chips and sigma^2. The error
 power over the reference power must be at most -40 dB for every field.
 ``make cases`` regenerates the case folders from the generator's fixed
@@ -184,6 +185,51 @@ of the double-precision solution, for each field that comes out.
 Every field meets the -40 dB limit. The margin is smallest at 16 codes,
 where the matrix is worst conditioned.
 
+1.5 Own cases
+-------------
+
+The folder ``tests/own`` holds the project's own cases, next to the
+locked cases of section 1.3 and in their formats. ``make own-cases``
+writes them from fixed seeds with ``model/own_cases.py`` and, for
+cell_edge, ``model/eco_cases.py``. Before it writes a case, each
+generator decodes the case's streams, checks the symbols, iteration
+counts and error count against the model, and holds the fields to the
+ranges of *Interface*. The expected symbols are those of LANES = 4, and
+``make bench-lanes`` generates copies for LANES = 5 and 6 in the build
+folder. The cases are listed in the following table.
+
+.. table:: Own cases
+
+   ===============  ======  ======  ==============================================================
+   Case             Fields  Errors  Content
+   ===============  ======  ======  ==============================================================
+   response_length  1 of 2  3       fields 11 (cap 1) and 12, mask 0x0003. The response packet of
+                                    field 11 states a length of 186 (62 n + 62) and carries 124
+                                    words. Configuration 12 is held until the chips of both fields
+                                    have been taken
+   response_tlast   1 of 2  3       as response_length, with a response packet of length 124 that
+                                    ends with TLAST on payload word 50
+   last_chip        1       0       code 6, cap 1, sigma^2 = 0, output scale 17. Tap 30 of antenna 1
+                                    is 10,000, chip 16 s + 30 of antenna 1 is 100 + j((s mod 3) - 1)
+                                    for s = 0 to 20 and chip 366 of antenna 1 is 1,000
+   late_echo        1       0       random field of section 1.2 (cap 4) with tap 30 of antenna 1 at
+                                    +-30,000 for every code and chip 366 of antenna 1 at full scale
+   cell_edge        3       0       E_q choices whose two candidates differ in sign (section 4.1)
+   ===============  ======  ======  ==============================================================
+
+In both response cases, configuration 11 still lacks its responses when
+the header of configuration 12 is taken, so it is discarded with one
+status_error event. The chips of field 11 are then discarded at the next
+comparison with a second event, and the dropped packet gives the third.
+Field 12 must come out.
+
+The forward pass writes the chip product of antenna 1, tap 30, symbol 21
+(chip 366 of antenna 1) last. In last_chip that write is the largest
+magnitude of u in the pass by a factor of ten. The generator draws late_echo fields
+until one has symbols that change when the u tracker misses that write,
+and it holds last_chip to the same test. The tracker that misses the
+write is a copy of the model's forward pass inside the generator.
+
 2 Step-size unit check
 ======================
 
@@ -216,8 +262,10 @@ functional Verilog models and the clock gate on its model in
 ``tb/models``. The module ``axis_rules`` checks the source rules of one
 stream and is placed once for each stream.
 
-A run is selected by plusargs, listed in the following table. The
-testbench reads its case files and writes none.
+The testbench's parameter LANES (default 4) must equal the design's
+LANES, and the cases must be generated for it. A run is selected by
+plusargs, listed in the following table. The testbench reads its case
+files and writes none.
 
 .. table:: Plusargs
 
@@ -379,6 +427,61 @@ The runs are listed in the following table.
    pairing      pairing     both streams at once, shaped by the case's holds and chip reset
    resync       resync      both streams at once, with the case's core reset
    ===========  ==========  ========================================================================
+
+``make bench-own`` runs the own cases of section 1.5 on the testbench of
+``make bench``, once ``make own-cases-check`` has found the committed
+folders equal to a fresh run of their generators. ``make bench-lanes``
+builds the testbench twice more, for LANES = 5 and for LANES = 6. Each
+build takes a copy of the top level in which the default of LANES is the
+only changed line, sets the testbench's LANES to the same value
+(``-GLANES``) and includes the gate checks of section 3.11. It then runs
+the twelve runs above and the own runs on cases that the model generated
+for that lane count. Both targets print one line a run and fail when a
+run fails or leaves no result. The own runs are listed in the following
+table.
+
+.. table:: Own runs
+
+   ===================  ===============  =========  ===================================================
+   Run                  Case             Test       Checks
+   ===================  ===============  =========  ===================================================
+   own_response_length  response_length  responses  a dropped response packet whose configuration still
+                                                    waits: field 12 comes out exact, with three
+                                                    status_error pulses, before the 3 ms watchdog
+   own_response_tlast   response_tlast   responses  the same for a packet cut by an early TLAST
+   own_last_chip        last_chip        masks      E_q includes the last chip-product write of the
+                                                    forward pass
+   own_late_echo        late_echo        masks      the same in a random field of four iterations
+   own_cell_edge        cell_edge        masks      the signed E_q choice (section 4.1)
+   ===================  ===============  =========  ===================================================
+
+On the RTL of commit 343e58c, which is release 1.2 with the signed E_q
+compare, these runs gave the first failures of the following table.
+own_cell_edge passed at LANES = 4.
+
+.. table:: First failures on the RTL of commit 343e58c
+
+   ===================  ======  ==============================================================
+   Run                  LANES   First failure
+   ===================  ======  ==============================================================
+   own_response_length  4       watchdog after 3,000,000 ns with 0 fields out, 735 chip beats
+                                and 130 s_resp words taken, s_resp_tready low
+   own_response_tlast   4       the same watchdog, with 57 s_resp words taken
+   own_last_chip        4       symbol 0 ffd211aa, expected fff3051f, and all 22 symbols
+                                wrong
+   own_late_echo        4       symbol 0 eafe1618, expected eafb161a, and 41 of 44 symbols
+                                wrong
+   every run but idle   5, 6    gate check "sequencer pass_active low 4 cycles before a taken
+                                sum" in the first field, except the two response runs, which
+                                end on the watchdog as at LANES = 4
+   ===================  ======  ==============================================================
+
+The twelve symbols that own_last_chip and own_late_echo each printed are
+those of the model with a u tracker that misses the last write (section
+1.5). A build for LANES = 6 without the gate checks, outside the make
+targets, ended the masks run with 528 failed checks over its 528
+symbols. In own_last_chip it gave 22 symbols of 0, the first of them
+1,495 cycles after the rise of status_busy, where 4,930 were expected.
 
 3.6 Reset runs
 --------------
@@ -568,9 +671,9 @@ the field's last symbol.
 The iteration figure is an average over the iterations of a field, and
 assumes that the fields compared differ in nothing but their iterations.
 The pass lengths are the formulas of *Schedule*, section 4.1, for 16
-codes and LANES = 4, the RTL's default, which the testbench cannot read.
-The turnaround figure is therefore exact only while the RTL keeps those
-pass lengths, which the schedule document states as measured.
+codes at the testbench's LANES. The turnaround figure is therefore exact
+only while the RTL keeps those pass lengths, which the schedule document
+states as measured.
 
 3.10 Limits
 -----------
@@ -599,7 +702,11 @@ The following are not checked:
   of the case, whereas an upstream gives a field that it sends again a new
   number;
 - in the directed runs, the order of a field's inputs before the rise of
-  status_busy, beyond what the symbols show.
+  status_busy, beyond what the symbols show;
+- in the own response cases, any other order of configuration 12 and the
+  chips of fields 11 and 12 than the one of the case, and a rejected
+  configuration in place of configuration 12;
+- LANES = 3, which the model does not accept.
 
 3.11 Port traces and gate checks
 --------------------------------
@@ -741,6 +848,8 @@ through its own patch and runs on every landing (``make eco-case``),
 together with the same case on release 1.1's RTL, which must fail
 (``make eco-case-release``). The layout of the fix is in *Functional ECO
 of the E_q choice on release 1.1*.
+The same case is written into ``tests/own`` by the same generator, and
+``make bench-own`` runs it on the RTL itself (section 1.5).
 
 5 Floorplan and scan check
 ==========================
