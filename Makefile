@@ -23,13 +23,15 @@ SIGNOFF = signoff run signoff/cgjd.toml -j $(THREADS)
 ci: ci-function ci-flow ci-early
 
 # The patched copy of release 1.2 runs its design and bench checks and
-# the case that release 1.1 fails
+# the case that release 1.1 fails. The own cases and the LANES 5 and 6
+# runs come last.
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory bench port-trace
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/cgjd_eco.toml -j $(THREADS) --only design,bench --out $(BUILD)/ci/eco
 	$(MAKE) --no-print-directory eco-case eco-case-release
+	$(MAKE) --no-print-directory -k bench-own bench-lanes
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
