@@ -14,8 +14,8 @@ BENCH_ARGS_own_late_echo       = +test=masks +case=late_echo +case_folder=$(OWN_
 BENCH_ARGS_own_cell_edge       = +test=masks +case=cell_edge +case_folder=$(OWN_FOLDER)
 
 # $(call own_generate,LANES,FOLDER)
-own_generate = $(MODEL_ENV) $(PYTHON) model/own_cases.py --lanes $(1) --out $(2) && \
-               $(MODEL_ENV) $(PYTHON) model/eco_cases.py --lanes $(1) --out $(2)
+own_generate = { $(MODEL_ENV) $(PYTHON) model/own_cases.py --lanes $(1) --out $(2) && \
+                 $(MODEL_ENV) $(PYTHON) model/eco_cases.py --lanes $(1) --out $(2); }
 
 # $(call bench_summary,DIR,RUNS,LABEL) prints the result of every run and
 # fails when one failed or left no result
