@@ -191,10 +191,10 @@ where the matrix is worst conditioned.
 The folder ``tests/own`` holds the project's own cases, next to the
 locked cases of section 1.3 and in their formats. ``make own-cases``
 writes them from fixed seeds with ``model/own_cases.py`` and, for
-cell_edge, ``model/eco_cases.py``. Before it writes a case, each
-generator decodes the case's streams, checks the symbols, iteration
-counts and error count against the model, and holds the fields to the
-ranges of *Interface*. The expected symbols are those of LANES = 4, and
+cell_edge, ``model/eco_cases.py``. Each generator decodes the streams
+of every case that it writes, checks the symbols, iteration counts and
+error count against the model, holds the fields to the ranges of
+*Interface*, and exits with an error on any miss. The expected symbols are those of LANES = 4, and
 ``make bench-lanes`` generates copies for LANES = 5 and 6 in the build
 folder. The cases are listed in the following table.
 
