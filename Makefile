@@ -11,7 +11,7 @@ export BUILD THREADS
 all: help
 
 help:
-	@echo "targets: ci model cases bench sim synth floorplan place gate equiv signoff"
+	@echo "targets: ci model cases bench bench-own bench-lanes sim synth floorplan place gate equiv signoff"
 
 # ---------------------------------------------------------------
 # Continuous integration
@@ -25,6 +25,7 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory bench port-trace
+	$(MAKE) --no-print-directory -k bench-own bench-lanes
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv
@@ -43,6 +44,7 @@ include tools/tools.mk
 -include tb/port_trace.mk
 -include tb/gate_checks.mk
 -include tb/gate_checks_datapath.mk
+-include tb/own_runs.mk
 -include flow/handoff.mk
 -include scripts/timing.mk
 -include scripts/docs.mk
