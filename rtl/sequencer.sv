@@ -1970,17 +1970,17 @@ module sequencer #(
   assign p_any  = p_term[23];
   assign q_any  = q_term[23];
 
-  // The adder tree of the inner-product unit and its rounding take three
-  // cycles, so they run only in the three cycles before a rounded sum is
-  // taken: a symbol sum of an initial or adjoint pass (sum_add) or a lane
-  // sum of a forward pass (buffer_load). The word track's lookahead is up
-  // to two cycles wider than needed.
+  // The adder tree of the inner-product unit and its rounding take
+  // LEVELS + 1 cycles, so they run only in the LEVELS + 1 cycles before a
+  // rounded sum is taken: a symbol sum of an initial or adjoint pass
+  // (sum_add) or a lane sum of a forward pass (buffer_load). The word
+  // track's lookahead is up to LEVELS cycles wider than needed.
   logic word_near;
 
   assign word_near   = (track_active[WORD] && (track_cycle[WORD] < 5'(LANES)
-                        || 6'(track_cycle[WORD]) + 6'd2 >= 6'(track_length[WORD])))
-                    || (track_armed[WORD] && track_countdown[WORD] <= 6'd1);
-  assign pass_active = accum_valid[5:2] != '0 || word_near;
+                        || 6'(track_cycle[WORD]) + 6'(LEVELS) >= 6'(track_length[WORD])))
+                    || (track_armed[WORD] && track_countdown[WORD] <= 6'(LEVELS - 1));
+  assign pass_active = accum_valid[5:4-LEVELS] != '0 || word_near;
 
   // ---------------------------------------------------------------
   // Output registers
