@@ -564,7 +564,7 @@ module sequencer #(
 
   // E_q follows the u tracker's bound in three register stages: the bound
   // products, their aligned sum less one, and the bit length.
-  logic [2:0]         exponent_stage;
+  logic [3:0]         exponent_stage;
   logic [12:0]        u_bound;
   logic [16:0]        bound_u_mantissa;
   logic [16:0]        bound_sigma_mantissa;
@@ -702,11 +702,17 @@ module sequencer #(
       bound_total_less     <= '0;
       bound_any            <= 1'b0;
     end else begin
-      exponent_stage <= {exponent_stage[1:0], exponent_start};
-      if (exponent_start) begin
+      exponent_stage <= {exponent_stage[2:0], exponent_start};
+
+      // The u tracker takes the pass's last chip-product word as
+      // exponent_start rises, and the held bound follows the tracker a
+      // cycle later, so u_bound is taken a cycle after the start. The new
+      // round_amount then stands in the cycle of the first rounding of the
+      // adjoint pass, with no cycle to spare.
+      if (exponent_stage[0]) begin
         u_bound <= tracker_bound;
       end
-      if (exponent_stage[0]) begin
+      if (exponent_stage[1]) begin
         bound_u_taken        <= u_nonzero;
         bound_sigma_taken    <= sigma16 != '0 && p_term[23];
         bound_u_mantissa     <= 17'(sum_bound[12:4]) * 17'(u_bound[12:4]);
@@ -715,7 +721,7 @@ module sequencer #(
         bound_sigma_exponent <= 12'(signed'(sigma_exponent)) + 12'(sigma_bound[3:0])
                               + 12'(signed'(p_term[9:0])) + 12'(p_term[13:10]);
       end
-      if (exponent_stage[1]) begin
+      if (exponent_stage[2]) begin
         {bound_base, bound_total_less} <= bound_sum(bound_u_taken, bound_u_mantissa, bound_u_exponent,
                                                     bound_sigma_taken, bound_sigma_mantissa, bound_sigma_exponent);
         bound_any <= bound_u_taken || bound_sigma_taken;
@@ -1318,7 +1324,7 @@ module sequencer #(
                      || prepare_line != '0 || prepare_line_b != '0;
   assign timer_load   = setup || rho_done || beta_done || forward_done || delta_done || output_ready;
   assign term_load    = setup || preload_done || rho_done || beta_done || forward_done || x_ready || delta_done
-                     || exponent_stage[2];
+                     || exponent_stage[3];
 
   // State, pass starts and one-cycle commands
   clock_gate u_state_gate (
@@ -1546,7 +1552,7 @@ module sequencer #(
       round_amount <= '0;
       sigma_amount <= '0;
     end else begin
-      if (exponent_stage[2]) begin
+      if (exponent_stage[3]) begin
         round_amount <= clamp_amount(q_exponent - 12'(exponent_u));
         sigma_amount <= clamp_amount(q_exponent - 12'(signed'(sigma_exponent)) - 12'(signed'(p_term[9:0])));
         q_term[9:0]  <= 10'(q_exponent);
