@@ -253,10 +253,10 @@ The field and six-field figures include the output pass as the testbench
 paced it.
 
 The same formulas hold at LANES = 5 and 6, where the turnaround is 36
-cycles. A copy of the top-level testbench with its LANES set to 5 or 6,
-run on test cases that the model generated for that lane count (they are
-not kept in the repository, whose cases are for LANES = 4), passed the runs
-workload, quarter, masks, corners, errors and stalls, and gave the figures
+cycles. ``make bench-lanes`` builds the top-level testbench and the RTL
+with LANES set to 5 and to 6, with the bound gate checks, and runs every
+testbench run and own case on cases that the model generates for that
+lane count. It passed every run at both lane counts and gave the figures
 of the following table.
 
 ======================================  ==============  ==============

@@ -36,6 +36,12 @@ module cgjd #(
   output logic [7:0]  scan_out
 );
 
+  // Three lanes miss the subframe, and the block counters and the
+  // schedule are sized for 4 to 6.
+  if (LANES < 4 || LANES > 6) begin : lanes_range
+    $error("LANES is %0d, and the block is built for 4 to 6 lanes", LANES);
+  end
+
   logic test_enable;
   logic core_rst_n;
 

@@ -30,6 +30,44 @@ name = "shift"
 sdc  = ["constraints/cgjd_shift.sdc"]
 
 # ---------------------------------------------------------------
+# Bench
+# ---------------------------------------------------------------
+
+# The own cases beside the locked runs: two dropped response packets
+# whose waiting configuration and field are discarded, two fields whose
+# largest u is the forward pass's last chip-product write, and E_q
+# candidates of different signs
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["tb/axis_rules.sv", "tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=responses +case=response_length +case_folder=tests/own"]
+
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["tb/axis_rules.sv", "tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=responses +case=response_tlast +case_folder=tests/own"]
+
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["tb/axis_rules.sv", "tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=masks +case=last_chip +case_folder=tests/own"]
+
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["tb/axis_rules.sv", "tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=masks +case=late_echo +case_folder=tests/own"]
+
+[[extra_bench]]
+top       = "cgjd_tb"
+files     = ["tb/axis_rules.sv", "tb/cgjd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=masks +case=cell_edge +case_folder=tests/own"]
+
+# ---------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ---------------------------------------------------------------
 
