@@ -20,13 +20,14 @@ register, so that the value of an element is its mantissa times
 2^E. The chip-domain product u has one exponent for the pass that wrote
 it. Received chips and combined responses are plain integers (exponent 0).
 
-The exponent of every vector that a pass writes is chosen before the pass,
-from bounds on the magnitudes of its operands. The bounds come from
-magnitude trackers that record the largest magnitude written into each
-vector, and from three per-field statistics of the ingress. No pass can
-therefore overflow its 16-bit result, and no exponent depends on data that
-the pass has not yet produced. Saturation is still applied where stated, so
-that the result is defined for every input.
+The exponent of every vector that a pass writes is chosen before the pass
+writes its first word, from bounds on the magnitudes of its operands. The
+bounds come from magnitude trackers that record the largest magnitude
+written into each vector, and from three per-field statistics of the
+ingress. No pass can therefore overflow its 16-bit result, and no
+exponent depends on data that the pass has not yet produced. Saturation is
+still applied where stated, so that the result is defined for every
+input.
 
 Products and their sums inside a pass are exact. Rounding happens only
 where a sum is written to a 16-bit memory word, and each such rounding is
@@ -257,7 +258,8 @@ configuration's mantissa m_sigma and exponent e_sigma. The exponent of q is
    ========================================  ========================================
    Term                                      Taken when
    ========================================  ========================================
-   ub(resp_sum) ub(U + 1) 2^E_u              u tracker nonzero (U is its maximum)
+   ub(resp_sum) ub(U + 1) 2^E_u              u tracker nonzero (U is its maximum
+                                             after the forward pass's last write)
    ub(s_sigma) ub(P + 1) 2^(f_sigma + E_p)   s_sigma nonzero and p tracker nonzero
    ========================================  ========================================
 

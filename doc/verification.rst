@@ -194,9 +194,10 @@ writes them from fixed seeds with ``model/own_cases.py`` and, for
 cell_edge, ``model/eco_cases.py``. Each generator decodes the streams
 of every case that it writes, checks the symbols, iteration counts and
 error count against the model, holds the fields to the ranges of
-*Interface*, and exits with an error on any miss. The expected symbols are those of LANES = 4, and
-``make bench-lanes`` generates copies for LANES = 5 and 6 in the build
-folder. The cases are listed in the following table.
+*Interface*, and exits with an error on any miss. The expected symbols
+are those of LANES = 4, and ``make bench-lanes`` generates copies for
+LANES = 5 and 6 in the build folder. The cases are listed in the
+following table.
 
 .. table:: Own cases
 
@@ -214,7 +215,7 @@ folder. The cases are listed in the following table.
                                     for s = 0 to 20 and chip 366 of antenna 1 is 1,000
    late_echo        1       0       random field of section 1.2 (cap 4) with tap 30 of antenna 1 at
                                     +-30,000 for every code and chip 366 of antenna 1 at full scale
-   cell_edge        3       0       E_q choices whose two candidates differ in sign (section 4.1)
+   cell_edge        3       0       E_q choices whose two candidates differ in sign (section 1.6)
    ===============  ======  ======  ==============================================================
 
 In both response cases, configuration 11 still lacks its responses when
@@ -225,10 +226,32 @@ Field 12 must come out.
 
 The forward pass writes the chip product of antenna 1, tap 30, symbol 21
 (chip 366 of antenna 1) last. In last_chip that write is the largest
-magnitude of u in the pass by a factor of ten. The generator draws late_echo fields
-until one has symbols that change when the u tracker misses that write,
-and it holds last_chip to the same test. The tracker that misses the
-write is a copy of the model's forward pass inside the generator.
+magnitude of u in the pass by a factor of ten. The generator draws
+late_echo fields until one has symbols that change when the u tracker
+misses that write, and it holds last_chip to the same test. The tracker
+that misses the write is a copy of the model's forward pass inside the
+generator.
+
+1.6 E_q candidates of different signs
+-------------------------------------
+
+*Arithmetic*, section 4.3, takes E_q as the signed maximum of E_u and
+E_out, and the sequencer compares the two as signed numbers. The locked
+cases rarely reach candidates of different signs. In the twelve runs on
+release 1.1's RTL, 2 of the 382 choices had them, both in a capped last
+iteration whose q enters no residual pass, and every symbol was exact
+whichever candidate was taken (*Failing case of the E_q choice*,
+section 5). That RTL compares the two unsigned and passes every locked
+run.
+
+The own case cell_edge reaches both orders with inputs that *Interface*
+allows. Fields 0 and 1 carry one code each, with chips about 30 dB
+weaker than those of the masks case, and give E_u < 0 <= E_out in
+iterations whose q is used. The directed field 2 gives E_out < 0 <= E_u.
+Release 1.1's RTL misses 12 of the case's 396 symbols at LANES = 4
+(*Failing case of the E_q choice*, section 4). The case runs as
+own_cell_edge in ``make bench-own`` and ``make bench-lanes``, and as an
+extra run of the sign-off command's bench (section 3.5).
 
 2 Step-size unit check
 ======================
@@ -452,36 +475,13 @@ table.
    own_last_chip        last_chip        masks      E_q includes the last chip-product write of the
                                                     forward pass
    own_late_echo        late_echo        masks      the same in a random field of four iterations
-   own_cell_edge        cell_edge        masks      the signed E_q choice (section 4.1)
+   own_cell_edge        cell_edge        masks      the signed E_q choice (section 1.6)
    ===================  ===============  =========  ===================================================
 
-On the RTL of commit 343e58c, which is release 1.2 with the signed E_q
-compare, these runs gave the first failures of the following table.
-own_cell_edge passed at LANES = 4.
-
-.. table:: First failures on the RTL of commit 343e58c
-
-   ===================  ======  ==============================================================
-   Run                  LANES   First failure
-   ===================  ======  ==============================================================
-   own_response_length  4       watchdog after 3,000,000 ns with 0 fields out, 735 chip beats
-                                and 130 s_resp words taken, s_resp_tready low
-   own_response_tlast   4       the same watchdog, with 57 s_resp words taken
-   own_last_chip        4       symbol 0 ffd211aa, expected fff3051f, and all 22 symbols
-                                wrong
-   own_late_echo        4       symbol 0 eafe1618, expected eafb161a, and 41 of 44 symbols
-                                wrong
-   every run but idle   5, 6    gate check "sequencer pass_active low 4 cycles before a taken
-                                sum" in the first field, except the two response runs, which
-                                end on the watchdog as at LANES = 4
-   ===================  ======  ==============================================================
-
-The twelve symbols that own_last_chip and own_late_echo each printed are
-those of the model with a u tracker that misses the last write (section
-1.5). A build for LANES = 6 without the gate checks, outside the make
-targets, ended the masks run with 528 failed checks over its 528
-symbols. In own_last_chip it gave 22 symbols of 0, the first of them
-1,495 cycles after the rise of status_busy, where 4,930 were expected.
+The sign-off command's bench runs the five own runs beside the twelve
+locked runs, at LANES = 4. At commit a05feaf every own run passed in
+``make bench-own``, and every run of both builds passed in ``make
+bench-lanes`` (*RTL repairs of release 1.3*, section 4).
 
 3.6 Reset runs
 --------------
@@ -706,7 +706,8 @@ The following are not checked:
 - in the own response cases, any other order of configuration 12 and the
   chips of fields 11 and 12 than the one of the case, and a rejected
   configuration in place of configuration 12;
-- LANES = 3, which the model does not accept.
+- a LANES outside 4 to 6, which the RTL refuses at elaboration and the
+  model does not accept.
 
 3.11 Port traces and gate checks
 --------------------------------
@@ -824,32 +825,6 @@ change an output, so they are listed and not killed.
   moves to DRAIN, then to IDLE at the same edge as without the mutant.
   Nothing reads the difference between OUTPUT_PASS and DRAIN in the
   715 cycles between. The gate checks do not see it either.
-
-4.1 Fixed defect of the E_q choice
-----------------------------------
-
-The choice of E_q in the sequencer of releases 1.0 and 1.1 compares E_u
-with E_out unsigned (the compare of bound_base plus the length against
-exponent_u), where *Arithmetic*, section 4.3, defines a signed maximum.
-When E_u < 0 <= E_out, the RTL takes E_u. In the twelve runs it happens
-at 2 of 382 choices, both in the capped last iteration, whose q is never
-used, so every symbol is exact.
-
-The case cell_edge (*Failing case of the E_q choice*) reaches the defect
-with inputs that the model's *Interface* checks accept: chips 30 dB
-weaker than the masks case give E_u < 0 <= E_out in used iterations of
-fields 0 and 1, and a directed field 2 gives the other order. Release
-1.1's RTL misses 12 of its 396 symbols. The defect is fixed in release
-1.2, which corrects the compare by a patch on a copy of the RTL. The
-copy passes the case bit-exactly and the twelve runs with the same
-cycles and port traces.
-The case is not one of the twelve locked runs. It enters the copy
-through its own patch and runs on every landing (``make eco-case``),
-together with the same case on release 1.1's RTL, which must fail
-(``make eco-case-release``). The layout of the fix is in *Functional ECO
-of the E_q choice on release 1.1*.
-The same case is written into ``tests/own`` by the same generator, and
-``make bench-own`` runs it on the RTL itself (section 1.5).
 
 5 Floorplan and scan check
 ==========================
