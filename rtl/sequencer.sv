@@ -562,8 +562,8 @@ module sequencer #(
 
   assign forward_shift = response_bits + 6'(code_bits) + 6'd2;
 
-  // E_q follows the u tracker's bound in three register stages: the bound
-  // products, their aligned sum less one, and the bit length.
+  // E_q follows the u tracker's bound in four register stages: the bound,
+  // the bound products, their aligned sum less one, and the bit length.
   logic [3:0]         exponent_stage;
   logic [12:0]        u_bound;
   logic [16:0]        bound_u_mantissa;
