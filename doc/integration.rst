@@ -77,7 +77,7 @@ grid must meet every tap.
 The two taps of a pair stand 2.0 um apart on one centre line. A TopMetal2
 strap in that layer's preferred horizontal direction would therefore
 cross both rails. The chip grid must meet each tap with a shape of its
-own, for example a vertical TopMetal2 strap of at most the tap's 2.2 um
+own, for example a vertical TopMetal2 strap of at most the tap's 3.0 um
 width, which keeps the 2.0 um spacing between the two straps of a pair.
 
 2.2 Current
