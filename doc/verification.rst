@@ -753,36 +753,40 @@ bound gates are checked only while idle.
 
 The mutants check of the sign-off command repeats the twelve runs on
 mutated copies of the RTL, from a start of zeros and again from a start
-of ones. On the RTL of release 1.1, six mutants of its draw survive
+of ones. On the RTL of release 1.3, six mutants of its draw survive
 them, four of the 30 drawn over all modules and two of the 20 drawn in
-control logic. They are listed in the following table.
+control logic (sign-off run of commit fe4001f in the working build). They
+are listed in the following table.
 
 .. table:: Mutant survivors
 
    ======  =======  ====================  ===================================================
    Number  Draw     Line                  Change
    ======  =======  ====================  ===================================================
-   0       all      sequencer.sv:1910     vec_p read of the sigma^2 p term also in the
+   0       all      sequencer.sv:1916     vec_p read of the sigma^2 p term also in the
                                           initial pass
    9       all      clock_gate.sv:12      enable of the field-register clock gate held at 1
    14      all      sync_cell.sv:14       second stage of bit 3 of the write pointer
                                           synchronizer without reset
-   26      all      sequencer.sv:691      bound_any without reset
-   110     control  field_queue.sv:69     field registers loaded in every cycle in which a
+   27      all      sequencer.sv:691      bound_any without reset
+   110     control  field_queue.sv:73     field registers loaded in every cycle in which a
                                           field waits, not only as field_valid rises
-   113     control  sequencer.sv:1310     end-of-issue term of output_end held at 0
+   113     control  sequencer.sv:1316     end-of-issue term of output_end held at 0
    ======  =======  ====================  ===================================================
 
-Mutants 0, 9, 14 and 110 are release 1.0's survivors 0, 8, 14 and 106,
-whose reasons below were traced on release 1.0's RTL (*Mutant survivors
-and the lost-field reset episode*) and whose lines the power recovery
-did not change in function. Release 1.0's survivors 25, 101 and 110 are
-not among the survivors of this draw. Mutants 26 and 113 are new. Each
-was made by hand in a copy of the RTL, and all twelve runs passed on it
-from zeros and from ones, with the gate checks bound in. Counters in a
-further copy showed each change take effect and then be lost in the
-way described. No stimulus that *Interface* allows makes any of the six
-change an output, so they are listed and not killed.
+The same six changes survived on the RTL of release 1.1, where mutant 27
+was number 26. Mutants 0, 9, 14 and 110 are release 1.0's survivors 0,
+8, 14 and 106, whose reasons below were traced on release 1.0's RTL
+(*Mutant survivors and the lost-field reset episode*). The reasons of
+mutants 27 and 113 were traced on release 1.1's RTL. There, each was
+made by hand in a copy of the RTL, and all twelve runs passed on it from
+zeros and from ones, with the gate checks bound in. Counters in a further
+copy showed each change take effect and then be lost in the way
+described. These hand-made copies were not repeated on the RTL of
+release 1.3, whose repairs leave the logic of the six lines as it was,
+except that the E_q pipeline of mutant 27 is one stage longer. No
+stimulus that *Interface* allows makes any of the six change an output,
+so they are listed and not killed.
 
 - Mutant 0 reads vec_p in the last tap block of the initial pass, where
   no other unit reads it. The word that the read register then holds is
@@ -810,13 +814,14 @@ change an output, so they are listed and not killed.
   being read is full and is never the one written, and the read buffer
   changes only at field_start or at a discard, which needs unequal
   numbers.
-- Mutant 26 leaves bound_any without reset. bound_any is read only
+- Mutant 27 leaves bound_any without reset. bound_any is read only
   through q_exponent, and the term registers take q_exponent only in
-  cycles with exponent_stage[2] set. exponent_stage is reset and shifts
+  cycles with exponent_stage[3] set. exponent_stage is reset and shifts
   in exponent_start, so each such cycle comes right after the
-  exponent_stage[1] edge that writes bound_any. Over the twelve runs
-  bound_any differed from a reset copy in 106,325 cycles from zeros and
-  191,068 from ones, and in none of the 382 reads.
+  exponent_stage[2] edge that writes bound_any. On release 1.1's RTL,
+  with one stage less, bound_any differed from a reset copy in 106,325
+  cycles from zeros and 191,068 from ones over the twelve runs, and in
+  none of the 382 reads.
 - Mutant 113 holds at 0 the term of output_end that ends the output
   pass after its last issue. output_end only opens the clock gate of the
   state register, so the sequencer stays in OUTPUT_PASS until the gate
