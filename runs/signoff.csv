@@ -15,19 +15,19 @@ cgjd,bench_turnaround_cycles,35
 cgjd,bench_workload_end_ns,5.00005e+06
 cgjd,bench_workload_start_ns,579.032
 cgjd,bench_workload_symbols_end_ns,4.5387e+06
-cgjd,cell_area_um2,1.47716e+06
+cgjd,cell_area_um2,1.46291e+06
 cgjd,core_area_um2,3.73035e+06
 cgjd,die_area_um2,3.77013e+06
-cgjd,excepted_endpoints,5690
+cgjd,excepted_endpoints,5694
 cgjd,exceptions,10
-cgjd,hold_slack_ns,0.098939
+cgjd,hold_slack_ns,0.095961
 cgjd,max_delays_ns,7.518
 cgjd,period_ns,7.518
-cgjd,power_mw,45.664
-cgjd,setup_slack_ns,0.546112
-cgjd,synth_cells,74830
-cgjd,timed_endpoints,53370
-cgjd,wire_length_um,5.85157e+06
+cgjd,power_mw,45.7003
+cgjd,setup_slack_ns,0.568759
+cgjd,synth_cells,75251
+cgjd,timed_endpoints,53382
+cgjd,wire_length_um,5.80303e+06
 cgjd_eco,bench_idle_end_ns,151672
 cgjd_eco,bench_idle_start_ns,1311.89
 cgjd_eco,bench_iteration_cycles,11684
