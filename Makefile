@@ -139,6 +139,7 @@ $(ITEM_DIR)/power-delays-bad.status: $(ITEM_DIR)/power-delays.status
 $(ITEM_DIR)/ir-drop.status:          $(ITEM_DIR)/power-delays-bad.status
 $(ITEM_DIR)/ir-drop-bad.status:      $(ITEM_DIR)/ir-drop.status
 $(ITEM_DIR)/handoff.status:          $(ITEM_DIR)/ir-drop-bad.status
+$(ITEM_DIR)/reset-assertion-bad.status: $(ITEM_DIR)/reset-assertion.status
 
 # The windows with delays run side by side, one thread each, with job
 # slots of their own
