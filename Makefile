@@ -25,7 +25,7 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) --no-print-directory bench port-trace
-	$(MAKE) --no-print-directory -k bench-own bench-lanes
+	$(MAKE) --no-print-directory -k bench-own bench-lanes unit-config-stale
 
 ci-flow:
 	$(MAKE) --no-print-directory place gate check-floorplan check-floorplan-bad equiv

@@ -62,3 +62,30 @@ unit-stream: $(UNIT_STREAM_DIR)/Vstream_tb
 	  fi; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------
+# Configurations left without responses, at the ingress
+# ---------------------------------------------------------------
+
+UNIT_STALE_DIR := $(BUILD)/stale/unit
+UNIT_STALE_RTL := rtl/sync_cell.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/chip_fifo.sv \
+                  rtl/chip_packer.sv rtl/resp_parser.sv rtl/field_queue.sv rtl/ingress.sv
+
+.PHONY: unit-config-stale
+
+$(UNIT_STALE_DIR)/Vconfig_stale_tb: $(UNIT_STALE_RTL) tb/models/sg13g2_slgcp_1.v tb/unit/config_stale_tb.sv
+	@mkdir -p $(UNIT_STALE_DIR)
+	$(VERILATOR) --binary --timing --build-jobs 4 --timescale 1ps/1ps -Wno-fatal -Wno-TIMESCALEMOD \
+	  --top-module config_stale_tb -Mdir $(UNIT_STALE_DIR)/obj -o ../Vconfig_stale_tb \
+	  $^ > $(UNIT_STALE_DIR)/build.log 2>&1 || { tail -20 $(UNIT_STALE_DIR)/build.log; exit 1; }
+
+# The testbench exits 0 on failures too, so its last line before the
+# simulator's trailer is the verdict
+unit-config-stale: $(UNIT_STALE_DIR)/Vconfig_stale_tb
+	@$< > $(UNIT_STALE_DIR)/run.log 2>&1; \
+	last=$$(grep -v '^- ' $(UNIT_STALE_DIR)/run.log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $(UNIT_STALE_DIR)/run.log; then \
+	  echo "unit-config-stale: pass"; \
+	else \
+	  echo "unit-config-stale: FAIL, $$last"; exit 1; \
+	fi
