@@ -253,8 +253,11 @@ Release 1.1's RTL misses 12 of the case's 396 symbols at LANES = 4
 own_cell_edge in ``make bench-own`` and ``make bench-lanes``, and as an
 extra run of the sign-off command's bench (section 3.5).
 
-2 Step-size unit check
-======================
+2 Unit checks
+=============
+
+2.1 Step-size unit
+------------------
 
 The step-size unit is checked alone against the model by
 ``make step_size_unit``, which writes the vectors and runs the unit
@@ -271,6 +274,25 @@ the cases of the field-number and review runs were added, also passed in
 the project's four-state simulator with no unknown output. Run with
 ``+corrupt=5``, which inverts one expected mantissa bit, it reported the
 mismatch and exited with status 1.
+
+2.2 Configurations without responses
+------------------------------------
+
+``make unit-config-stale`` runs the ingress alone, with a stand-in for
+the sequencer, through eight cases of *Interface*, sections 4.4 and 5: a
+response packet too long or cut short before the next configuration, a
+configuration header alone with TLAST, a configuration cut after its
+first payload word, the configuration sent again with its responses, two
+configurations in a row without responses, bad one-word packets before
+the next header, and three complete configurations back to back, which
+must be held and not discarded. Each case must drain both streams within
+100,000 cycles and start the expected fields with the expected count of
+status_error events. The testbench exits with status 0 either way, so
+the target judges its last line. It passed on the RTL of commit f495692
+and failed with 26 failures on release 1.2's ingress, and CI runs it.
+
+The older unit testbench of ingress and egress (``make unit-stream``)
+predates the field number on s_chip_tuser and does not build.
 
 3 Testbench
 ===========
