@@ -17,8 +17,8 @@ meets it at the signal pins of three edges and at ten supply taps on
 TopMetal1, and nowhere else.
 
 The layout figures below come from the final routed layout of release
-1.0, and the sign-off figures from its release run (*Closure and
-release*, table ``runs/signoff.csv``). The tables of pins and taps are
+1.3, and the sign-off figures from its release run (*Closure and
+release*, section 9). The tables of pins and taps are
 generated from the routed DEF and the IR analysis of that run, and
 ``make pin-map`` writes them again after either changes.
 
@@ -248,30 +248,30 @@ in the following table, from its stitching report.
    =====  ======  ==============  ==============
    Chain  Flops   clk_chip flops  Lockup latches
    =====  ======  ==============  ==============
-   0      1,415   106             1
-   1      1,416   414             1
-   2      1,415   12              1
-   3      1,415   4               1
-   4      1,415   0               0
+   0      1,416   374             1
+   1      1,413   100             1
+   2      1,418   58              1
+   3      1,416   0               0
+   4      1,415   4               1
    5      1,415   0               0
    6      1,415   0               0
    7      1,415   0               0
-   Total  11,321  536             4
+   Total  11,323  536             4
    =====  ======  ==============  ==============
 
-Chains 0 to 3 start with their clk_chip flops, those of the crossing
+Chains 0, 1, 2 and 4 start with their clk_chip flops, those of the crossing
 FIFO's chip side, and pass to clk_core once, each through a lockup latch
 (sg13g2_dllrq_1). A bit entered at scan_in[N] leaves scan_out[N] exactly
 as many shift cycles later as the chain has flops, because the lockup
 latches add no cycle. The scan shift simulation of the final netlist
 showed this on every chain (``make scan-shift-final`` in *Closure and
-release*). A whole load therefore takes 1,419
-cycles, 56.76 us at 25 MHz.
+release*). A whole load therefore takes 1,418
+cycles, 56.72 us at 25 MHz.
 
 For shifting, test_mode and scan_en are 1, both clock ports carry the one
 25 MHz shift clock (40 ns) in phase, and both resets are high. In func
-mode test_mode and scan_en are 0. scan_en reaches all 11,321 scan flops
-and the clock gates' test enable through a buffer tree of its own, 17
+mode test_mode and scan_en are 0. scan_en reaches all 11,323 scan flops
+and the clock gates' test enable through a buffer tree of its own, 16
 levels deep on the routed layout. Sign-off treats both inputs as static
 within a mode and times no change of them, so the tester must change
 them only while the clocks are stopped. The record run of release 1.1
@@ -306,24 +306,28 @@ also committed in ``views/``.
    Power without delays, each load             reports, for comparison      make power-reports      \
    ==========================================  ===========================  ======================  =====================
 
-6.1 Release 1.2
+6.1 Release 1.3
 ---------------
 
-Release 1.2 is an ECO on release 1.1's routed layout (*Functional ECO of
-the E_q choice on release 1.1*), and the committed views are its own.
-Its changes at the ports are the following.
+Release 1.3 is a new layout of the repaired RTL, built from synthesis by
+the same scripts as release 1.1 with TopMetal1 straps of 3.0 um in place
+of 2.2 um. The committed views are its own. Its changes at the ports,
+against release 1.2, are the following.
 
-- Symbols. The twelve runs of the bench give the same port traces as
-  release 1.1. Inputs whose E_q candidates differ in sign, such as the
-  weak chips of the cell_edge case, give corrected symbols, up to 8,192
-  LSB different from release 1.1's.
-- Reset assertion. s_resp_tready and m_sym_tvalid reach their reset
-  values 3.729 and 2.955 ns after the falling edge of rst_core_n at the
-  slow corner, against 6.366 and 4.886 ns in release 1.1. Every bounded
-  output then falls within 4.0 ns. The bound of *Interface*, section 7,
-  stays 7.0 ns, which holds for both releases.
-- Pins, outline, taps and clock trees are unchanged, and the timing
-  models change only on the paths through the new cells.
+- Symbols. The twelve runs of the testbench give the same port traces.
+  Fields whose largest u is the last chip-product write of the forward
+  pass give corrected symbols.
+- Streams. A configuration header that arrives while the waiting
+  configuration still lacks its responses discards that configuration
+  with one status_error event (*Interface*, sections 4.4 and 5). A
+  dropped response packet therefore no longer stops the block.
+- Reset assertion. Without release 1.2's reset buffers, s_resp_tready
+  and m_sym_tvalid reach their reset values 6.321 and 5.513 ns after the
+  falling edge of rst_core_n at the slow corner (``make
+  reset-assertion``), within the 7.0 ns of *Interface*, section 7.
+- Layout. Cell placement, clock trees and routing are new. The taps and
+  the TopMetal1 straps under them are 3.0 um wide. The pin map gives
+  the pins and taps of this layout.
 
 7 Not checked
 =============
@@ -338,17 +342,16 @@ estimates. The chip's own checks must cover those that concern it.
   typical routed delays, and added to the full-load run without delays
   (*Load power with routed delays, release 1.0*, section 2). Only the
   typical corner is analysed. From an unknown start, the core reset
-  reaches s_resp_tready 3.283 ns after its assertion in a run with
-  typical delays, so that output is unknown at the first clk_core edge
-  of a reset from power-up, 2.759 ns after assertion (*Reset assertion,
-  release 1.1*, section 2). That run was not repeated on release 1.2's
-  layout, whose static timing gives 3.729 ns at the slow corner.
+  reaches s_resp_tready only after the first clk_core edge of a reset
+  from power-up, 2.759 ns after assertion, so the testbench finds that
+  output unknown there in every run with typical routed delays of
+  release 1.3 (*Interface*, section 7, allows 7.0 ns).
 - The IR analysis is static. Dynamic drop and the current density of the
   taps and of the chip's vias onto them were not analysed.
 - The sign-off record lists more items (*Closure and release*,
   section 4). The rtl check's proof is not complete. Equivalence is
   proved with scan_en and test_mode at 0 and without the scan outputs.
-  Six mutants survive. Global routing reports 16 tracks of overflow,
+  Six mutants survive. Global routing reports 15 tracks of overflow,
   which detailed routing clears.
 - Capture mode and ATPG coverage were not run. Shift was simulated
   without delays, and its timing rests on sign-off's shift mode, which

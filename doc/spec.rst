@@ -180,8 +180,10 @@ review or a failing test, and is recorded with that reason in *Runs*.
 Release 1.1 changed clock-gate enables and held unread values for
 power, for the reasons of *Power without work in release 1.0 and the
 chosen fixes*, with the ports equal to release 1.0's in every cycle. Its
-RTL synthesizes to 74,830 cells with 11,321 flops behind 256 clock gates,
-and the outline of section 7.4 stands.
+RTL synthesized to 74,830 cells with 11,321 flops behind 256 clock gates.
+Release 1.3 repairs three defects that failing tests found (*RTL repairs
+of release 1.3*). Its RTL synthesizes to 75,251 cells with 11,323 flops
+behind 256 clock gates, and the outline of section 7.4 stands.
 
 3.2 Turnaround
 --------------

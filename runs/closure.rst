@@ -526,3 +526,53 @@ Not checked, or left, in release 1.2:
 - The IR drop with glitches leaves 0.12 mV of its limit on VDD.
 - The twelve testbench runs took 69 s in sign-off, over its 40 s
   guideline for gate-level and mutant runs.
+
+9 Release 1.3
+=============
+
+Release 1.3 is a new layout of the repaired RTL (*RTL repairs of release
+1.3*), built from synthesis by the layout scripts of release 1.1. Only
+the width of the TopMetal1 straps changed, from 2.2 to 3.0 um.
+
+9.1 Supply straps
+-----------------
+
+A first layout of release 1.2's RTL by the same scripts gave a sign-off
+static drop of 1.331% at full load, against 1.173% on release 1.1's own
+layout, with the worst pins at the east end of the core, beyond the
+easternmost taps. The repaired RTL's first layout gave 1.189%. On
+release 1.1's layout, ``make ir-drop`` found 23.88 mV at 1.25 times
+full load with glitches where sign-off found 14.08 mV at full load.
+Scaled by that ratio, 1.189% comes to about 24.2 mV, over the limit of
+24.0 mV, so the grid had to change before the release run.
+
+Each tap feeds the grid through its own TopMetal1 strap, which carries
+the tap's current north and south to the rows before the Metal1 rails
+spread it between the straps. Two changes were laid out from the same
+netlist, one at a time: three cuts in place of two in each Metal1 to
+TopMetal1 stack, and straps of 3.0 um in place of 2.2 um. Their figures
+are given in the following table, each from the flow's final report
+and from ``signoff run --only power,ir`` on the routed layout.
+
+===========================  ============  ===========  ==========  ================  =========
+Layout                       Setup, slow   Hold, fast   Overflow    Sign-off drop     Power
+===========================  ============  ===========  ==========  ================  =========
+release 1.2's RTL, 2.2 um    +0.506 ns     +0.103 ns    10 tracks   1.331%            46.32 mW
+repaired RTL, 2.2 um         +0.499 ns     +0.096 ns    10 tracks   1.189%            45.96 mW
+repaired RTL, three cuts     +0.500 ns     +0.098 ns    11 tracks   1.092%            45.85 mW
+repaired RTL, 3.0 um         +0.504 ns     +0.103 ns    15 tracks   1.040%            45.70 mW
+===========================  ============  ===========  ==========  ================  =========
+
+The wider straps gave the lower drop for the same timing, and release
+1.3 takes them. On that layout ``make ir-drop`` in the working build
+(commit c4e9caf) found the following, 3.50 mV under the limit on VDD:
+
+::
+
+   pass  VDD drop 20.50 mV = 1.708 % of 1.20 V at 1.25 times the analysed power (16.40 mV at 1x), limit 24.00 mV = 2 %
+   pass  VSS drop 20.05 mV = 1.671 % of 1.20 V at 1.25 times the analysed power (16.04 mV at 1x), limit 24.00 mV = 2 %
+   pass  VDD analysed power 57.900 mW against 57.949 mW from the power analysis, 0.08 % apart, limit 1 %
+
+The global-route overflow rose from 10 to 15 tracks, each one track over
+on an edge that the router reports free, and detailed routing ended
+with no violation on every layout of the table.

@@ -230,10 +230,11 @@ has no synthesis figure in this record.
   orders, and a rejected configuration header as the trigger, are not
   run at the top level. The unit testbench runs the lone header with
   TLAST.
-- The unit testbench config_stale_tb has no make target, so it is not
-  part of CI. It was built and run by hand. It exits with status 0 even
-  when it reports failures (``BENCH FAIL: 26 failures`` on the RTL of
-  commit 343e58c), so a target must read its last line.
+- The unit testbench config_stale_tb had no make target and was built
+  and run by hand. It exits with status 0 even when it reports failures
+  (``BENCH FAIL: 26 failures`` on the RTL of commit 343e58c), so
+  ``make unit-config-stale``, added afterwards and run in CI, judges its
+  last line (*Verification*, section 2.2).
 - The unit testbench of the chip stream (``make unit-stream``) does not
   build, because it lacks s_chip_tuser. This was so before these
   repairs.

@@ -62,3 +62,9 @@ eco_eq_choice/folded-aoi,eco,0.290,not run,0.098,not run,0,not run,flow final re
 eco_eq_choice/inverter-tap,eco,0.449,0.538,0.098,not run,0,not run,flow final report on 8 threads; isolation tap on the input of a start inverter; sign-off setup 0.53801 with every slack goal met; 58 cells added; 121 nets rerouted
 closure/release-1.2-first,sign-off,0.538,not run,0.099,not run,0,2518278,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of 4b58eed beside the lock; SIGNOFF PASS cgjd_eco 32 passed; insertion-delay and power failed on the ECO's open outputs; stopped after 85 min of items
 closure/release-1.2,sign-off,0.538,not run,0.099,not run,0,2518278,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of f537066 beside the lock; SIGNOFF PASS cgjd_eco 32 passed; every own item passed (power with glitches 58.095 mW; IR at 1.25x with glitches 1.990% VDD 1.948% VSS); 180 min 27 s
+release-1.3/probe-rtl-1.2,route,0.506,0.000,0.103,10,0,2506080,flow final report of a new layout of release 1.2's RTL (71140bb) on 8 threads with 2.2 um straps; sign-off static drop 1.331% against release 1.1's 1.173% on its own layout; 46.32 mW
+release-1.3/grid-2.2um,route,0.499,0.000,0.096,10,0,2522782,flow final report of the repaired RTL (a05feaf) on 8 threads with TopMetal1 straps of 2.2 um; sign-off static drop 1.189% (signoff run --only power and ir); 45.96 mW
+release-1.3/grid-3-cuts,route,0.500,0.000,0.098,11,0,2511739,the same with three cuts a Metal1 to TopMetal1 stack on 4 threads; sign-off static drop 1.092%; 45.85 mW
+release-1.3/grid-3.0um,route,0.504,0.000,0.103,15,0,2503342,the same with TopMetal1 straps of 3.0 um on 4 and on 8 threads (same reports); sign-off static drop 1.040%; 45.70 mW; make ir-drop at 1.25x with glitches 1.708% VDD 1.671% VSS (57.95 mW)
+release-1.3/record-first,sign-off,not run,not run,not run,15,not run,2503342,signoff run --record whole in the working build of fe4001f; stopped after 46 min in the DRC with the kit's extra rules and no record written; 26 checks had passed; mutants 26 of 30 and 18 of 20
+release-1.3/record,sign-off,0.569,not run,0.096,15,not run,2503342,signoff run --record --only bench size placement routing power slack and the timing checks in the working build of 4ccd1fe; 13 passed; 45.70 mW; 75251 synthesized cells
