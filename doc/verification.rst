@@ -250,8 +250,8 @@ weaker than those of the masks case, and give E_u < 0 <= E_out in
 iterations whose q is used. The directed field 2 gives E_out < 0 <= E_u.
 Release 1.1's RTL misses 12 of the case's 396 symbols at LANES = 4
 (*Failing case of the E_q choice*, section 4). The case runs as
-own_cell_edge in ``make bench-own`` and ``make bench-lanes``, and as an
-extra run of the sign-off command's bench (section 3.5).
+own_cell_edge in ``make bench-own`` and ``make bench-lanes`` (section
+3.5).
 
 2 Unit checks
 =============
@@ -500,8 +500,10 @@ table.
    own_cell_edge        cell_edge        masks      the signed E_q choice (section 1.6)
    ===================  ===============  =========  ===================================================
 
-The sign-off command's bench runs the five own runs beside the twelve
-locked runs, at LANES = 4. At commit a05feaf every own run passed in
+The sign-off configuration lists the five own runs as extra benches,
+which count for its coverage and mutants beside the twelve locked runs
+but not in a release run, and which its bench check does not run. At
+commit a05feaf every own run passed in
 ``make bench-own``, and every run of both builds passed in ``make
 bench-lanes`` (*RTL repairs of release 1.3*, section 4).
 

@@ -33,7 +33,8 @@ sdc  = ["constraints/cgjd_shift.sdc"]
 # Bench
 # ---------------------------------------------------------------
 
-# The own cases beside the locked runs: two dropped response packets
+# The own cases, for coverage and mutants outside a release (make
+# bench-own runs them): two dropped response packets
 # whose waiting configuration and field are discarded, two fields whose
 # largest u is the forward pass's last chip-product write, and E_q
 # candidates of different signs
