@@ -164,8 +164,8 @@ therefore clock the registers of the channel estimator and the symbol
 decoder that face the block at that mean arrival, which lies one
 insertion delay of the block after its clock port. The smallest and
 largest insertion delay of each clock at the slow and fast corners are
-given in the *Specification*, section 7.5 (Clock insertion delay). The registers on port paths lie within 0.107 ns of the mean arrival
-(port skew of the release run).
+given in the *Specification*, section 7.5 (Clock insertion delay). The registers on port paths lie within 0.186 ns of the mean arrival at
+the slow corner (port skew of the release run).
 
 3.3 Port budgets
 ----------------
@@ -274,9 +274,9 @@ mode test_mode and scan_en are 0. scan_en reaches all 11,323 scan flops
 and the clock gates' test enable through a buffer tree of its own, 16
 levels deep on the routed layout. Sign-off treats both inputs as static
 within a mode and times no change of them, so the tester must change
-them only while the clocks are stopped. The record run of release 1.1
-gives a shift-mode setup slack of +1.970 ns at the slow corner and a
-hold slack of +0.099 ns at the fast one.
+them only while the clocks are stopped. The release run of release 1.3
+gives a shift-mode setup slack of +7.020 ns at the slow corner and a
+hold slack of +0.096 ns at the fast one.
 
 6 Hand-off views
 ================
@@ -325,9 +325,13 @@ against release 1.2, are the following.
   and m_sym_tvalid reach their reset values 6.321 and 5.513 ns after the
   falling edge of rst_core_n at the slow corner (``make
   reset-assertion``), within the 7.0 ns of *Interface*, section 7.
-- Layout. Cell placement, clock trees and routing are new. The taps and
-  the TopMetal1 straps under them are 3.0 um wide. The pin map gives
-  the pins and taps of this layout.
+- Layout. Cell placement, clock trees and routing are new, and so are
+  the pin positions within each edge's group of ports, which the
+  placement sets. The outline, the pin edges and layers and the VSS
+  taps are unchanged. The taps and the TopMetal1 straps under them are
+  3.0 um wide, so each VDD tap's centre lies 0.80 um further west, with
+  the 2.0 um gap of each pair kept. The pin map gives the pins and taps
+  of this layout.
 
 7 Not checked
 =============
