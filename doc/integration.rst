@@ -103,32 +103,32 @@ full-load power, judged as 1.6% at full-load power itself
 (*Specification*, section 7.2). It is counted from the taps, so the drop
 of the chip grid up to the taps adds to it. A cell of the block sees both.
 
-The figures of release 1.1 are given in the following table. The
-static drop without glitches comes from the sign-off command's analysis
-of its own full-load run. The drop with glitches comes from ``make
-ir-drop``, which analyses the full-load activity with the routed delays'
-glitches added, each rail from its five taps, and scales the drop by
-1.25 (a static analysis is linear in the current). Both will change with
-the layout and the workload.
+The figures of release 1.3 are given in the following table, from its
+release run. The static drop without glitches comes from the sign-off
+command's analysis of its own full-load run. The drop with glitches
+comes from ``make ir-drop``, which analyses the full-load activity with
+the routed delays' glitches added, each rail from its five taps, and
+scales the drop by 1.25 (a static analysis is linear in the current).
+Both will change with the layout and the workload.
 
 .. table:: Power and static IR drop
 
    ==========================================  ====================  =========
    Figure                                      Value                 Limit
    ==========================================  ====================  =========
-   Full-load power, sign-off run               45.66 mW              \
-   Full-load power with glitches               58.09 mW              \
-   Current per rail at 1.2 V, with glitches    48.41 mA              \
-   Static drop, sign-off, VDD (worst rail)     1.173% (14.1 mV)      1.6%
-   Static drop at 1.25 x with glitches, VDD    1.990% (23.9 mV)      2%
-   Static drop at 1.25 x with glitches, VSS    1.948% (23.4 mV)      2%
+   Full-load power, sign-off run               45.70 mW              \
+   Full-load power with glitches               57.89 mW              \
+   Current per rail at 1.2 V, with glitches    48.24 mA              \
+   Static drop, sign-off, VDD (worst rail)     1.040% (12.5 mV)      1.6%
+   Static drop at 1.25 x with glitches, VDD    1.708% (20.5 mV)      2%
+   Static drop at 1.25 x with glitches, VSS    1.671% (20.1 mV)      2%
    ==========================================  ====================  =========
 
 The tap currents of the pin table come from the sign-off run's power
-without glitches (38.05 mA a rail). With glitches each rail carries
-48.41 mA, 27% more; scaled by that ratio alone, the two eastern taps of
-each rail would carry about 15 mA each. The worst drop lies at the east
-end of the core, beyond the easternmost taps.
+without glitches (38.08 mA a rail). With glitches each rail carries
+48.24 mA, 27% more; scaled by that ratio alone, the two eastern taps of
+each rail would carry about 15.5 mA each. The worst drop lies at the
+east end of the core, beyond the easternmost taps.
 
 3 Clocks and timing
 ===================

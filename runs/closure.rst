@@ -576,3 +576,159 @@ The wider straps gave the lower drop for the same timing, and release
 The global-route overflow rose from 10 to 15 tracks, each one track over
 on an edge that the router reports free, and detailed routing ended
 with no violation on every layout of the table.
+
+9.2 Release run
+---------------
+
+Release 1.3 was signed off by ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean clone of commit 34f906a placed beside the lock
+folder, into an empty build folder, with an empty HOME. The record that
+the release compares with was written before it by ``signoff run
+--record`` over the checks that give the recorded figures (commit
+c4e9caf). A first release run from commit c4e9caf was stopped after 9
+minutes, 2 of them items, because the reset assertion's planted fault had run
+side by side with the check and failed on the report file that both
+write. Commit 34f906a runs the two one after the other. The runs are
+given in the following table. Times are UTC on 25 December 2026.
+
+==========================================  ========  ===========  =================================================
+Run                                         Commit    Time         Verdict
+==========================================  ========  ===========  =================================================
+``signoff run --record --only`` the         4ccd1fe   9 min 53 s   13 passed, 29 figures written, committed
+checks that give the recorded figures,                             (c4e9caf)
+working build
+``make signoff``, first release run         c4e9caf   stopped      reset-assertion-bad failed on the shared report;
+                                                      after 9 min  final DEF a4887b9f7f453227
+``make signoff``, build: synthesis to GDS   34f906a   6 min 19 s   final DEF a4887b9f7f453227, byte-identical to the
+and the hand-off views                                             working build; LEF and Liberty equal to the
+                                                                   committed ones
+``make signoff``, items side by side        34f906a   101 min 27   every item passes (below)
+(``-j 4``)                                            s
+of which the sign-off item,                 34f906a   about 24     SIGNOFF PASS cgjd, 31 passed; not applicable:
+``signoff run --release``                             min          frozen, levels, faults
+==========================================  ========  ===========  =================================================
+
+The release run's ``make signoff`` ran from 15:01:55 to 16:49:41,
+107 min 46 s, and exited 0. Its summary, one line an item, is given
+below.
+
+::
+
+   PASS  build                  hand-off views in build/handoff: 20 files
+   PASS  signoff-run            SIGNOFF PASS cgjd: 31 passed; not applicable: frozen, levels, faults
+   PASS  scan-shift-final       scan shift passed on every chain
+   PASS  scan-shift-bad         the shift refused chain 3, cut in its middle, and passed the other seven
+   PASS  reset-x                pass   rtl      core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-synth          pass   synth    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-final          pass   final    core,chip,both         run core,chip,both: 401 samples of the con
+   PASS  reset-x-bad            the reset check refused the copy without the skid reset in every order
+   PASS  clock-tree             skew is the spread of the registers' slow arrivals
+   PASS  clock-tree-bad         the insertion check refused the report with a late SRAM clock pin
+   PASS  clock-gating           pass  flops behind clock gates 99.66 % against at least 90 %
+   PASS  clock-gating-bad       the share check refused the netlist with ungated lanes
+   PASS  power                  pass  quarter-load power 37.87 % of full load against at most 40 %
+   PASS  power-bad              the power check refused limits of 1% and 5% of full load
+   PASS  power-delays                 full load with glitch is 75.42 % of release 1.0's 76.756 mW
+   PASS  power-delays-bad       the report refused the low target and the lost run
+   PASS  ir-drop                IR DROP PASS
+   PASS  ir-drop-bad            the check refused VDD fed at its centre tap alone and the power report 3% off
+   PASS  handoff                hand-off views in build/handoff: 23 files
+   PASS  check-floorplan-final  floorplan checks passed
+   PASS  check-floorplan-bad    check_floorplan refused tests/cases/bad_floorplan.def on each planted fault
+   PASS  reset-assertion        PASS  s_chip_tready  from rst_chip_n: slow max 1.391 ns, fast min 0.497 ns, bound
+   PASS  reset-assertion-bad    the check refused the bound of 1.0 ns and the report without s_resp_tready
+   PASS  insertion-delay        flow report, largest late arrival of clk_chip 1.098 ns, here on the sign-off para
+   PASS  timing-record          wrote build/timing/timing_excerpts.rst
+   PASS  pin-map                pass  VSS taps: 2.14 4.47 7.38 12.19 11.90 mA, 38.08 mA against 38.08 mA
+
+The sign-off item's check lines, from its log:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  placement    3 of 3 items passed, 84 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  bench        16 of 16 items passed, 89 s
+   PASS  antenna      1 of 1 items passed, 130 s
+   PASS  crossings    7 of 7 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   19 of 19 items passed, 224 s
+   PASS  corners      12 of 12 items passed, 229 s
+   PASS  slack        39 of 39 items passed, 229 s
+   PASS  exceptions   3 of 3 items passed, 422 s
+   PASS  constrained  19 of 19 items passed, 424 s
+   PASS  clocks       16 of 16 items passed, 424 s
+   PASS  sdc          21 of 21 items passed, 428 s
+   PASS  macros       15 of 15 items passed, 461 s
+   PASS  routing      6 of 6 items passed, 814 s
+   PASS  lvs          12 of 12 items passed, 865 s
+   PASS  gatesim      24 of 24 items passed, 947 s
+   PASS  power        4 of 4 items passed, 984 s
+   PASS  drc          3 of 3 items passed, 1087 s
+   PASS  ir           2 of 2 items passed, 1114 s
+   PASS  mutants      2 of 2 items passed, 1323 s
+   PASS  rtl          7 of 7 items passed, 1413 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS cgjd: 31 passed; not applicable: frozen, levels, faults
+
+The figures of the release run against the targets are given in the
+following table, with release 1.2's from section 8.
+
+=====================================  ==============================  ===========  ===========
+Figure                                 Target                          Release 1.2  Release 1.3
+=====================================  ==============================  ===========  ===========
+Setup, func, slow (ns)                 no miss                         +0.538       +0.569
+Setup, shift, slow (ns)                no miss                         +1.983       +7.020
+Hold, fast (ns)                        no miss                         +0.099       +0.096
+Clock insertion, clk_core max (ns)     at most 3.0                     2.672        2.645
+Full-load power (mW)                   at most 56.0                    45.665       45.70
+Full load with glitches (mW)           at most 65.24 (85% of 76.756)   58.095       57.887
+Idle, without / with glitches (%)      at most 15                      10.06/8.04   9.65/7.74
+Quarter load, without / with (%)       at most 40                      38.15/36.43  37.87/36.25
+Static IR drop, worst rail (%)         at most 1.6                     1.173        1.040
+IR drop at 1.25 times full load with   at most 2 per rail              1.990 VDD,   1.708 VDD,
+glitches (%)                                                           1.948 VSS    1.671 VSS
+Reset assertion, slow (ns)             at most 7.0                     3.729        6.321
+Synthesized cells                      none                            75,155       75,251
+DRC markers                            none                            0            0
+Mutants, all and control               26 of 30, 14 of 20              26, 18       26, 18
+Coverage, lines and branches (%)       90                              99.58/96.87  99.58/96.87
+=====================================  ==============================  ===========  ===========
+
+The power-delays item's full load by group is given below.
+
+::
+
+   Full load by group (mW)
+   -----------------------
+     group              no delays      glitch  with glitch   change
+     sequential            19.969       4.416       24.384    22.1%
+     combinational         14.789       7.034       21.823    47.6%
+     clock network          9.161       0.008        9.169     0.1%
+     SRAM macros            2.506       0.007        2.514     0.3%
+     total                 46.423      11.464       57.887    24.7%
+
+Each of the 13 runs with routed typical delays ended with the same four
+failures at 3.759 ns, the first clk_core edge after power-up, where
+s_resp_tready, m_sym_tvalid and status_error are still unknown; the item
+lets failures before its window through, as in release 1.1.
+
+Not checked, or left, in release 1.3:
+
+- The DRC with the kit's extra rules was not run on release 1.3's
+  layout. The whole record run was stopped in it after 46 minutes.
+- Global routing ends at 15 tracks of overflow on edges with free
+  tracks; the item stands in signoff/pending as the project's own.
+  Detailed routing ends with no violation.
+- Six mutants survive (*Verification*, section 4).
+- The testbench runs took 44 s in sign-off, over its 40 s guideline.

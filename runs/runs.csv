@@ -68,4 +68,5 @@ release-1.3/grid-3-cuts,route,0.500,0.000,0.098,11,0,2511739,the same with three
 release-1.3/grid-3.0um,route,0.504,0.000,0.103,15,0,2503342,the same with TopMetal1 straps of 3.0 um on 4 and on 8 threads (same reports); sign-off static drop 1.040%; 45.70 mW; make ir-drop at 1.25x with glitches 1.708% VDD 1.671% VSS (57.95 mW)
 release-1.3/record-first,sign-off,not run,not run,not run,15,not run,2503342,signoff run --record whole in the working build of fe4001f; stopped after 46 min in the DRC with the kit's extra rules and no record written; 26 checks had passed; mutants 26 of 30 and 18 of 20
 release-1.3/record,sign-off,0.569,not run,0.096,15,not run,2503342,signoff run --record --only bench size placement routing power slack and the timing checks in the working build of 4ccd1fe; 13 passed; 45.70 mW; 75251 synthesized cells
-release-1.3/release-first,sign-off,not run,not run,not run,15,not run,2503342,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of c4e9caf; final DEF a4887b9f7f453227 equal to the working build; reset-assertion-bad failed on the report file that reset-assertion wrote side by side; stopped after 9 min of items
+release-1.3/release-first,sign-off,not run,not run,not run,15,not run,2503342,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of c4e9caf; final DEF a4887b9f7f453227 equal to the working build; reset-assertion-bad failed on the report file that reset-assertion wrote side by side; stopped after 9 min with 2 min of items
+release-1.3/release,sign-off,0.569,not run,0.096,15,0,2503342,make signoff SIGNOFF_FLAGS=--release THREADS=8 from a clean clone of 34f906a beside the lock; SIGNOFF PASS cgjd 31 passed; every own item passed (power with glitches 57.887 mW; IR at 1.25x with glitches 1.708% VDD 1.671% VSS); 107 min 46 s
