@@ -137,9 +137,9 @@ and RTL at LANES = 5 and 6 on cases that the model generates for them
 the floorplan and scan check with its planted faults, the equivalence
 proof of the placed netlist and the early sign-off run on the placed
 DEF, and the ingress unit testbench. `.ci/run` installs what it needs
-and calls it. The CI of the last
-landing of release 1.2's checks passed in 25 minutes 47 seconds (commit
-60b0d1f); the checks of release 1.3 have not yet been timed there.
+and calls it. From a clean clone with an
+empty HOME it passed in 21 minutes 39 seconds on 8 threads (commit
+1f9a646).
 
 `make signoff` builds the block from synthesis to GDS and its hand-off
 views, runs `signoff run signoff/cgjd.toml` whole and every own check on
