@@ -129,17 +129,16 @@ The test command is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench with
-the own cases, coverage, mutants), the RTL testbench with the bound gate
+It runs the sign-off command's function checks (lock, design, bench,
+and coverage and mutants with the own cases), the RTL testbench with the bound gate
 checks, the port traces, the own cases (`make bench-own`), the testbench
 and RTL at LANES = 5 and 6 on cases that the model generates for them
 (`make bench-lanes`), the flow through global placement with its gate,
 the floorplan and scan check with its planted faults, the equivalence
 proof of the placed netlist and the early sign-off run on the placed
 DEF, and the ingress unit testbench. `.ci/run` installs what it needs
-and calls it. From a clean clone with an
-empty HOME it passed in 21 minutes 39 seconds on 8 threads (commit
-1f9a646).
+and calls it. From a clean clone with an empty HOME it passed in 21
+minutes 39 seconds on 8 threads (commit 1f9a646).
 
 `make signoff` builds the block from synthesis to GDS and its hand-off
 views, runs `signoff run signoff/cgjd.toml` whole and every own check on
